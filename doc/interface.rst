@@ -1,0 +1,422 @@
+=====================================
+Cooma-KVG interface
+=====================================
+
+.. sectnum::
+
+Cooma-KVG reads the key and value vectors of one attention head from a
+paged KV cache over an AXI4 read port and streams them to one systolic
+array as BF16 operands on four 256-bit buses, one for each quarter of
+the array's columns. Software describes a job through AXI4-Lite
+registers and starts it, and the array then requests tiles of 16 tokens
+by kind and index. This document gives everything that is seen at the
+ports and in the registers. The internal pipeline is in the
+specification.
+
+Clocks, resets and scan
+=======================
+
+The block has two clocks. ``ctl_clk`` is divided by two from ``clk``
+outside the block, so each rising edge of ``ctl_clk`` coincides with a
+rising edge of ``clk``. All ports are timed against one of the two
+clocks as the table below gives.
+
+==================  =====  ==========  ==============================================
+Port                Dir    Clock       Function
+==================  =====  ==========  ==============================================
+``clk``             in     --          core clock, 1.06 GHz (period 943 ps)
+``ctl_clk``         in     --          control clock, 530 MHz (period 1,886 ps)
+``rst_n``           in     clk         core reset, active low, synchronous
+``s_axil_aresetn``  in     ctl_clk     control reset, active low, synchronous
+``scan_en``         in     clk         scan shift enable, low in functional mode
+``scan_in[19:0]``   in     clk         scan chain inputs
+``scan_out[19:0]``  out    clk         scan chain outputs
+==================  =====  ==========  ==============================================
+
+Port delays at the block's pins are referenced to the mean arrival of
+the core clock at the block's own port registers. The integrator
+delivers the clock of the fabric and of the array with that latency,
+which the clock table of the hand-off gives.
+
+Reset behaviour
+---------------
+
+Each reset clears its own domain alone. The effects below hold while
+the reset is low and after its release.
+
+=====================  ==================================================================
+Reset                  Effect
+=====================  ==================================================================
+``rst_n``              Clears the core domain and all four slices: a running job is
+                       abandoned, the staging rings, prefetch queue, page-number cache,
+                       status, error capture and counters are cleared. Reads outstanding
+                       on the AXI4 port are dropped, because the fabric is reset with the
+                       block. ``m_axi_arvalid``, ``m_axi_rready``, ``tile_req_ready`` and
+                       every ``opN_valid`` are low. The descriptor registers keep their
+                       values. STATUS.CORE_RESET reads 1, and a write of CONTROL.START
+                       is answered with SLVERR and has no effect.
+``s_axil_aresetn``     Clears the registers of the AXI4-Lite slave to their reset values
+                       and holds its ready and valid outputs low. A running job continues
+                       on the core domain's copy of its descriptor, and its status, error
+                       capture and counters stay readable after the release. No job is
+                       started by the reset or by its release.
+=====================  ==================================================================
+
+The minimum length of each reset is below. Either reset may be asserted
+at any time, alone or together with the other, for at least this long.
+
+===================  ==============================  ==========================================
+Reset                Minimum length                  Reason
+===================  ==============================  ==========================================
+``rst_n``            4 cycles of ``clk``             Three register stages of the reset tree
+                                                     reach every core flop within the first
+                                                     cycles, and the start and flush toggles on
+                                                     ``ctl_clk`` need one of its edges (two
+                                                     ``clk`` cycles) to clear.
+``s_axil_aresetn``   2 cycles of ``ctl_clk``         One register stage at the pin, then one
+                                                     edge of ``clk`` for the core ends of the
+                                                     toggles.
+===================  ==============================  ==========================================
+
+After ``rst_n`` rises, ``tile_req_ready`` and ``m_axi_rready`` rise
+within 4 cycles and STATUS.CORE_RESET falls within 8 cycles. After
+``s_axil_aresetn`` rises, the AXI4-Lite slave accepts a transfer within
+2 cycles of ``ctl_clk``. A transfer presented in the first cycle after a
+release waits for the ready and is then served normally.
+
+AXI4 read port
+==============
+
+The block reads page lines and block-table lines over an AXI4 read
+master port on ``clk``. Every read is a single 64-byte INCR beat
+(ARLEN 0, ARSIZE 6, ARBURST INCR, ARPROT 0), so these fields are not on
+the port.
+
+==========================  =====  ==========================================================
+Port                        Dir    Function
+==========================  =====  ==========================================================
+``m_axi_arvalid``           out    read address valid
+``m_axi_arready``           in     read address ready
+``m_axi_araddr[39:0]``      out    byte address, always a multiple of 64
+``m_axi_arid[7:0]``         out    tag; at most 256 reads are outstanding, one on each ID
+``m_axi_rvalid``            in     read data valid
+``m_axi_rready``            out    read data ready; high in every cycle outside reset
+``m_axi_rdata[511:0]``      in     the 64-byte line, byte b in bits 8b+7 to 8b
+``m_axi_rid[7:0]``          in     ID of the read that the beat answers
+``m_axi_rresp[1:0]``        in     OKAY or EXOKAY; SLVERR and DECERR are errors
+``m_axi_rlast``             in     always 1 on a single-beat read; not checked
+==========================  =====  ==========================================================
+
+The fabric may return beats in any order. It must return exactly one
+beat for each read and none for an ID that has no read outstanding. A
+beat with an error response is written like any other, so its page
+completes, and it is counted in ERROR_COUNT; the first such address
+since the last start is kept in ERROR_ADDR. ``m_axi_arvalid`` stays high
+with a stable address and ID until ``m_axi_arready`` is seen, as AXI4
+requires.
+
+Data formats
+============
+
+A page holds 32 tokens of one head with head dimension 64 in FP8 E4M3.
+It is 66 consecutive 64-byte lines from its base address, as below.
+
+=============  =========================================================================
+Line           Content
+=============  =========================================================================
+0 to 31        key of token t in line t; byte d is head dimension d
+32 to 63       value of token t in line 32 + t; byte d is head dimension d
+64             key scales: byte d is the E8M0 scale of head dimension d for all 32 tokens
+65             value scales, laid out as line 64
+=============  =========================================================================
+
+The base address of logical page n of the job is
+``KV_BASE + PN(n) * PAGE_STRIDE``, modulo 2\ :sup:`40`, where PN(n) is
+entry n of the job's block table. The block table is an array of 32-bit
+little-endian page numbers at BT_BASE, so entry n lies at
+``BT_BASE + 4n`` and one 64-byte block-table line holds 16 entries.
+
+Slice q (0 to 3) serves head dimensions 16q to 16q + 15, which are bytes
+16q to 16q + 15 of each line and bits 128q + 127 to 128q of
+``m_axi_rdata``.
+
+Conversion
+----------
+
+Each element x (E4M3: sign s, exponent e of 4 bits with bias 7,
+mantissa m of 3 bits) is multiplied by its scale X (E8M0, 2 to the power
+X - 127) and delivered as BF16. The product is exact whenever it lies in
+the normal range of BF16, because its mantissa has 3 bits. The rules in
+the order that they apply are given below.
+
+==========================================  =========================================
+Case                                        BF16 result
+==========================================  =========================================
+X = 255, or e = 15 and m = 7 (NaN)          sign s, exponent 255, mantissa 0x40
+e = 0 and m = 0                             signed zero
+biased result exponent at least 255         signed infinity
+biased result exponent at most 0            signed zero (no BF16 subnormals)
+otherwise                                   sign s, biased exponent B, mantissa m
+                                            normalised and padded with zeros
+==========================================  =========================================
+
+For a normal element (e > 0) the biased result exponent is
+B = X + e - 7, and the 3 mantissa bits are the top 3 of the 7 BF16
+mantissa bits. For a subnormal element (e = 0, m > 0) the value is
+m times 2 to the power -9, so with the leading one of m at bit p,
+B = X + p - 9 and the bits of m below p become the top mantissa bits.
+
+Tile request port
+=================
+
+The array requests one tile at a time on a valid and ready handshake on
+``clk``. A transfer happens in a cycle in which ``tile_req_valid`` and
+``tile_req_ready`` are both high. While valid is high without ready,
+the kind and index must stay stable.
+
+=========================  =====  ===============================================
+Port                       Dir    Function
+=========================  =====  ===============================================
+``tile_req_valid``         in     request valid
+``tile_req_ready``         out    request accepted in this cycle if valid is high
+``tile_req_kind``          in     0 for a key tile, 1 for a value tile
+``tile_req_index[11:0]``   in     tile index within the job, counted per kind
+=========================  =====  ===============================================
+
+Tile i of a kind holds tokens 16i to 16i + 15, in logical page i / 2
+(rounded down), half i mod 2. A job of N tokens has T = ceil(N / 16)
+tiles of each kind. Tokens at or beyond N in the last tile are delivered
+as positive zero.
+
+The block serves the tiles of each kind strictly in order. It keeps for
+each kind k the index n(k) of the next unread tile, which is 0 when a job
+starts. A request of kind k for index i is handled as follows.
+
+1. No job is running (idle, or every tile of both kinds served): the
+   request waits, with ``tile_req_ready`` low, until a job starts.
+2. i = n(k), i < T, and the lead rule holds: the request waits until
+   the tile's page of that kind is resident in all four slices, is then
+   accepted, and n(k) advances by one.
+3. Otherwise: the request is accepted at once and answered with a zero
+   tile (16 rows of positive zero) marked with ``opN_error`` on every
+   bus. STATUS.TILE_ERROR is set, TILE_ERROR_COUNT advances and the
+   first such request since the start is kept in TILE_ERROR_FIRST. n(k)
+   does not change, so the array must request the same index again.
+
+The lead rule limits how far one kind may run ahead of the other: with
+the other kind's next tile n(o), page i / 2 must be below
+n(o) / 2 + 4 (both rounded down), unless the other kind has served all
+its T tiles. So keys may run up to 4 pages, 8 tiles, ahead of values
+and the reverse.
+
+Operand buses
+=============
+
+Each slice q drives one operand bus ``opq_*`` on ``clk`` with a valid
+and ready handshake. A transfer happens in a cycle in which
+``opq_valid`` and ``opq_ready`` are both high. While valid is high
+without ready, every output of the bus holds. The four buses are
+independent, and backpressure on one leaves the others running.
+
+======================  =====  ==========================================================
+Port                    Dir    Function
+======================  =====  ==========================================================
+``opq_data[255:0]``     out    16 lanes of BF16; lane i in bits 16i + 15 to 16i
+``opq_valid``           out    at least one lane holds an element
+``opq_ready``           in     the array takes the beat
+``opq_first``           out    lane 0 holds row 0 of a tile
+``opq_kind``            out    kind of that tile (0 key, 1 value), 0 when not first
+``opq_error``           out    that tile is a zero tile for a refused request, 0 when not first
+======================  =====  ==========================================================
+
+Rows
+----
+
+A tile leaves each bus as 16 rows of 16 elements. Tile i of slice q has
+the rows below, with token t = 16i + r or 16i + lane and head dimension
+d = 16q + lane or 16q + r.
+
+===========  =====================================  ===================================
+Kind         Row r, lane l                          Scale
+===========  =====================================  ===================================
+value        value of token 16i + r, dimension      value scale of dimension 16q + l
+             16q + l
+key          key of token 16i + l, dimension        key scale of dimension 16q + r
+             16q + r
+===========  =====================================  ===================================
+
+Skew
+----
+
+Lane l is delayed by l transfers. The bus carries a sequence of row
+slots S(0), S(1) and so on, each holding one row or empty, and transfer
+m carries in lane l element l of slot S(m - l), or positive zero where
+that slot is empty or does not exist. ``opq_first``, ``opq_kind`` and
+``opq_error`` describe slot S(m), the one in lane 0.
+
+The 16 rows of a tile fill 16 consecutive slots. Empty slots occur only
+between tiles, when the slice has no next row while earlier rows are
+still in the higher lanes. ``opq_valid`` is high exactly when one of
+S(m - 15) to S(m) holds a row, so after the last row of a burst the bus
+stays valid for 15 more transfers, until lane 15 has carried it.
+
+Order
+-----
+
+Tiles of one kind leave every bus in the order that their requests were
+accepted, zero tiles included. Between the kinds the order is free: a
+value tile may leave ahead of an earlier key tile that is still filling
+the transpose array, and ``opq_kind`` tells the tiles apart.
+
+Latency
+-------
+
+The latencies below hold on an idle bus with ``opq_ready`` high, for a
+tile whose page is resident. They are counted from the cycle in which
+the request is first presented to the cycle in which lane 0 of row 0 is
+on the pins.
+
+==================================  ========  ================================
+Path                                Cycles    Limit of the specification
+==================================  ========  ================================
+value tile request to lane 0        7         8
+key tile request to lane 0          23        24
+R transfer to staging-bank write    5         5
+==================================  ========  ================================
+
+The staging write is inside the block. It is seen at the pins through a
+request that waits for its page: lane 0 of a value tile whose request is
+waiting when the last line of its page arrives is on the pins exactly
+4 cycles after that line's bank write, so 9 cycles after that line's R
+transfer.
+
+Throughput
+----------
+
+With the prefetch queue ahead of the fabric's latency and every read
+returned within 256 outstanding IDs, the block accepts one R beat in
+every cycle. With both kinds requested alternately from resident pages,
+each bus carries one row in every cycle, 64 BF16 elements a cycle over
+the four buses.
+
+AXI4-Lite registers
+===================
+
+Software reaches the registers through an AXI4-Lite slave on
+``ctl_clk`` with a 12-bit address and 32-bit data.
+
+=========================  =====  =========================================================
+Port                       Dir    Function
+=========================  =====  =========================================================
+``s_axil_awvalid``         in     write address valid
+``s_axil_awready``         out    write address ready
+``s_axil_awaddr[11:0]``    in     byte address; bits 1:0 are ignored
+``s_axil_wvalid``          in     write data valid
+``s_axil_wready``          out    write data ready
+``s_axil_wdata[31:0]``     in     write data
+``s_axil_wstrb[3:0]``      in     byte strobes
+``s_axil_bvalid``          out    write response valid
+``s_axil_bready``          in     write response ready
+``s_axil_bresp[1:0]``      out    OKAY (0) or SLVERR (2)
+``s_axil_arvalid``         in     read address valid
+``s_axil_arready``         out    read address ready
+``s_axil_araddr[11:0]``    in     byte address; bits 1:0 are ignored
+``s_axil_rvalid``          out    read data valid
+``s_axil_rready``          in     read data ready
+``s_axil_rdata[31:0]``     out    read data
+``s_axil_rresp[1:0]``      out    OKAY (0) or SLVERR (2)
+=========================  =====  =========================================================
+
+The slave takes one write at a time. It accepts the address and the data
+in the same cycle, once both are valid, and answers on the B channel.
+Reads are taken one at a time too, independently of writes. A write to
+a read-only or unmapped offset, and a read of an unmapped offset, is
+answered with SLVERR; the write has no effect and the read returns 0.
+Byte strobes apply to the read-write registers. When a read and a write
+of one register complete in the same cycle, the read returns the value
+from before the write.
+
+Register map
+------------
+
+The registers are listed below. Fields not named read as 0. Counters
+and captures are cleared by a start and by ``rst_n``, and counters stop
+at their largest value rather than wrap, except LINE_COUNT and
+CYCLE_COUNT, which wrap.
+
+=======  ======================  =====  =======================================================
+Offset   Register                Type   Fields
+=======  ======================  =====  =======================================================
+0x000    ID                      RO     0x4B564701
+0x004    CONTROL                 WO     bit 0 START, bit 1 FLUSH (write 1; reads 0)
+0x008    STATUS                  RO     bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
+                                        bit 3 READ_ERROR, bit 4 TILE_ERROR
+0x00C    TOKENS                  RW     bits 16:0, tokens in the job, 1 to 65,536
+0x010    BT_BASE_LO              RW     bits 31:6, block table address bits 31:6
+0x014    BT_BASE_HI              RW     bits 7:0, block table address bits 39:32
+0x018    KV_BASE_LO              RW     bits 31:6, KV cache address bits 31:6
+0x01C    KV_BASE_HI              RW     bits 7:0, KV cache address bits 39:32
+0x020    PAGE_STRIDE             RW     bits 31:6, bytes from one page to the next
+0x024    ERROR_COUNT             RO     bits 15:0, R beats with an error response
+0x028    ERROR_ADDR_LO           RO     bits 31:6, address bits 31:6 of the first such beat
+0x02C    ERROR_ADDR_HI           RO     bits 7:0, address bits 39:32; bit 8, a block-table
+                                        read; bit 31, valid
+0x030    TILE_ERROR_COUNT        RO     bits 15:0, refused tile requests
+0x034    TILE_ERROR_FIRST        RO     bits 11:0 index, bit 12 kind of the first refused
+                                        request; bit 31, valid
+0x038    LINE_COUNT              RO     R transfers since the start
+0x03C    TILE_COUNT              RO     tiles served, both kinds, zero tiles not counted
+0x040    CYCLE_COUNT             RO     cycles of ``clk`` while BUSY
+=======  ======================  =====  =======================================================
+
+Reset values are 0 for every field. TOKENS of 65,536 is written as 0x10000.
+
+Start and status
+----------------
+
+A write of CONTROL with START set starts a job with the descriptor
+registers as they are at that write. The core domain takes a copy, so
+later writes of the descriptor affect only the next job. BUSY is high
+from the start until every tile of both kinds has been served and read
+from the staging banks of all four slices, and DONE is then set until
+the next start. A start is answered with SLVERR and ignored when any of
+the following holds: BUSY is set, CORE_RESET is set, TOKENS is 0 or
+above 65,536, or PAGE_STRIDE is below 4,224 bytes.
+
+FLUSH empties the page-number cache. It is answered with SLVERR and
+ignored while BUSY is set. A write with both bits set flushes first and
+then starts.
+
+Page-number cache
+-----------------
+
+Block-table entries are cached between jobs. A cached entry is used
+only if an earlier job read it from a line without an error response and
+the entry was at or below that job's last page. The line that holds the
+job's last page is always read again. Software that changes an entry
+that an earlier job used must write FLUSH before the next start.
+
+Requests that meet
+==================
+
+The cases in which requests meet on one address or resource are
+settled as below.
+
+=======================================================  =========================================
+Case                                                     Outcome
+=======================================================  =========================================
+two reads on one ID                                      never issued: an ID is reused only after
+                                                         its beat has been written
+a line written to a ring slot that still holds           never: a page's lines are issued only
+an unread page                                           after its ring position is freed
+a staging write and a drain read on one bank pair        the write goes to the other pair of its
+in one cycle                                             kind, so neither waits
+a key request and a value request                        one port: taken one at a time, in the
+                                                         order presented
+a start while BUSY                                       SLVERR, ignored
+a descriptor write while BUSY                            accepted; takes effect at the next start
+FLUSH while BUSY                                         SLVERR, ignored
+a read and a write of one register in one cycle          the read returns the older value
+an error response on consecutive beats or on either      every beat counted; the first address kept
+phase of ``ctl_clk``
+=======================================================  =========================================
