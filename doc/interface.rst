@@ -192,14 +192,16 @@ The block serves the tiles of each kind strictly in order. It keeps for
 each kind k the index n(k) of the next unread tile, which is 0 when a job
 starts. A request of kind k for index i is handled as follows.
 
+The block takes one request into a holding register and keeps
+``tile_req_ready`` low until that request has been dealt with.
+
 1. No job is running (idle, or every tile of both kinds served): the
-   request waits, with ``tile_req_ready`` low, until a job starts.
-2. i = n(k), i < T, and the lead rule holds: the request waits until
-   the tile's page of that kind is resident in all four slices, is then
-   accepted, and n(k) advances by one.
-3. Otherwise: the request is accepted at once and answered with a zero
-   tile (16 rows of positive zero) marked with ``opN_error`` on every
-   bus. STATUS.TILE_ERROR is set, TILE_ERROR_COUNT advances and the
+   request is held until a job starts.
+2. i = n(k), i < T, and the lead rule holds: the request is held until
+   the tile's page of that kind is resident in all four slices, the
+   tile is then sent, and n(k) advances by one.
+3. Otherwise: the request is answered at once with a zero tile (16 rows
+   of positive zero) marked with ``opN_error`` on every bus. STATUS.TILE_ERROR is set, TILE_ERROR_COUNT advances and the
    first such request since the start is kept in TILE_ERROR_FIRST. n(k)
    does not change, so the array must request the same index again.
 
