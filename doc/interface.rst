@@ -208,8 +208,9 @@ The block takes one request into a holding register and keeps
 The lead rule limits how far one kind may run ahead of the other: with
 the other kind's next tile n(o), page i / 2 must be below
 n(o) / 2 + 4 (both rounded down), unless the other kind has served all
-its T tiles. So keys may run up to 4 pages, 8 tiles, ahead of values
-and the reverse.
+its T tiles. So one kind may be served up to 3 pages beyond the other
+kind's current page: at most 4 pages, 8 tiles, from the other kind's
+next tile onwards, and the reverse.
 
 Operand buses
 =============
@@ -281,10 +282,14 @@ on the pins.
 ==================================  ========  ================================
 Path                                Cycles    Limit of the specification
 ==================================  ========  ================================
-value tile request to lane 0        7         8
+value tile request to lane 0        7 or 8    8
 key tile request to lane 0          23        24
 R transfer to staging-bank write    5         5
 ==================================  ========  ================================
+
+A value tile takes 8 cycles when it is the first tile of its page and
+the slice has not yet read that page's scale ahead, because it then
+reads the scale first. A key tile hides that read in its fill.
 
 The staging write is inside the block. It is seen at the pins through a
 request that waits for its page: lane 0 of a value tile whose request is
@@ -404,21 +409,20 @@ Requests that meet
 The cases in which requests meet on one address or resource are
 settled as below.
 
-=======================================================  =========================================
-Case                                                     Outcome
-=======================================================  =========================================
-two reads on one ID                                      never issued: an ID is reused only after
-                                                         its beat has been written
-a line written to a ring slot that still holds           never: a page's lines are issued only
-an unread page                                           after its ring position is freed
-a staging write and a drain read on one bank pair        the write goes to the other pair of its
-in one cycle                                             kind, so neither waits
-a key request and a value request                        one port: taken one at a time, in the
-                                                         order presented
-a start while BUSY                                       SLVERR, ignored
-a descriptor write while BUSY                            accepted; takes effect at the next start
-FLUSH while BUSY                                         SLVERR, ignored
-a read and a write of one register in one cycle          the read returns the older value
-an error response on consecutive beats or on either      every beat counted; the first address kept
-phase of ``ctl_clk``
-=======================================================  =========================================
+=========================================================  ============================================
+Case                                                       Outcome
+=========================================================  ============================================
+two reads on one ID                                        never issued; an ID is reused only after its
+                                                           beat's destination has been read
+a line for a ring slot whose old page is still unread      never issued; a kind's lines of a page go
+                                                           only after its ring position is freed
+a staging write and a drain read on one bank pair          the write goes to the other pair of its kind,
+                                                           so neither waits
+a key request and a value request                          one port; taken one at a time in the order
+                                                           presented
+a start while BUSY                                         SLVERR, ignored
+a descriptor write while BUSY                              accepted; takes effect at the next start
+FLUSH while BUSY                                           SLVERR, ignored
+a read and a write of one register in one cycle            the read returns the older value
+error responses on consecutive beats or ctl_clk phases     every beat counted; the first address kept
+=========================================================  ============================================

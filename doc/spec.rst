@@ -16,8 +16,8 @@ pipelines, the memories and the physical plan.
 Top-level units
 ===============
 
-The core domain holds the units below, in data-flow order. Only
-``kvg_csr`` runs on ``ctl_clk``.
+The top holds the units below, in data-flow order. All run on ``clk``
+but ``kvg_csr``, which runs on ``ctl_clk``.
 
 =======================  ==================================================================
 Unit                     Function
@@ -117,9 +117,12 @@ The dispatcher holds, for each kind and position, the page held there
 and the count of its lines written. A tile is resident when its
 position holds its page with all 33 lines of the kind written.
 
-Issue per kind keeps the line rate when one kind leads: with keys 4
-pages ahead, the value ring still has 2 positions free and the key ring
-6, so 264 lines can be in flight, more than the 256 tags.
+Issue per kind keeps the line rate when one kind leads. With keys 3
+pages beyond the value page being read, the most that the lead rule
+allows, the value ring can still be issued 7 pages ahead of its own
+drain and the key ring 7 pages ahead of its drain, so more lines can be
+in flight than the 256 tags. With page issue shared by both kinds only
+the 2 or 3 positions left between them could be.
 
 Slice units
 ===========
@@ -176,8 +179,10 @@ every transfer and in every cycle in which ``op_valid`` is low.
 Slice ports
 ===========
 
-The slice's ports are registered on both sides of the boundary, so one
-budget holds in all four placements.
+Every slice input is captured by a slice register and every slice
+output leaves one. The top's ends of the north ports are registers too,
+and the ``op_`` ports run through the south channel to the top's pins,
+so one budget holds in all four placements.
 
 ===================  =====  ===========  ============================================
 Port                 Dir    Width        Function
@@ -253,3 +258,330 @@ toggle, never a one-cycle pulse. The start and flush toggles flip in
 toggle are cleared by either reset, so neither reset alone starts a job.
 Status, the error capture and the counters are held in the core domain
 and read by ``kvg_csr`` as levels.
+
+Floorplan
+=========
+
+The block is a rectangle of 612 x 150 um (4.1:1) with its long side on
+the south edge, where it abuts the array. The four slices stand in one
+row with the centre region between slices 1 and 2, so each operand bus
+leaves the die straight under its own slice and the tile request and
+AXI4 read port leave under the centre region. The regions are listed
+below.
+
+==================  ===================  ===========  ==============================================
+Region              x (um)               y (um)       Content
+==================  ===================  ===========  ==============================================
+south channel       0 to 276,            0 to 5       port buffers of the operand buses
+                    336 to 612
+``u_slice0``        1 to 136             5 to 140     slice, R0
+channel             136 to 141           5 to 140     power, spare tracks
+``u_slice1``        141 to 276           5 to 140     slice, R0
+centre region       276 to 336           0 to 150     the four top SRAMs and most top logic, the
+                                                      AXI4 and tile-request input stage at the south
+                                                      end, the clock roots and ``kvg_csr`` at the
+                                                      north end
+``u_slice2``        336 to 471           5 to 140     slice, R0
+channel             471 to 476           5 to 140     power, spare tracks
+``u_slice3``        476 to 611           5 to 140     slice, R0
+north channel       0 to 276,            140 to 150   fan-out to the slices' north ports, repeaters,
+                    336 to 612                        clock trunk
+==================  ===================  ===========  ==============================================
+
+Every channel is at most 10 um wide: 1 um at the west and east die
+edges, 5 um between neighbouring slices and along the south edge, and
+10 um along the north edge. The centre region holds macros 16.72 um wide
+and is not a channel. Its 9,000 um2 take the four top SRAMs (1,966 um2)
+and most of the top's 16,000 cells (about 2,300 um2 at the average cell
+area below), about 47% in all.
+
+Slice area
+----------
+
+The slice core is sized at 54% utilization, counted as standard cells,
+taps and macros over the core. The average cell area was measured on a
+sample of the slice's datapath (the transpose array, the 16 converters,
+the skew lines and the skid register), synthesized with Yosys and ABC
+onto the ASAP7 library, whose cell areas are the same in every threshold
+flavour. The sample mapped to 28,746 cells in 3,763 um2, 0.131 um2 a
+cell, with flops making up 17% of the cells. Counting each flop as a scan
+flop (``SDFHx1``, 0.3645 um2, in place of ``DFFHQNx1``, 0.2916 um2)
+raises the average to 0.144 um2, which the estimate below assumes.
+
+=====================================================  ============
+Item                                                   Area (um2)
+=====================================================  ============
+24,000 cells at 0.144 um2                              3,456
+taps and end caps (about 5,500 of 0.029 um2)           about 160
+eight ``fakeram_256x64`` of 16.72 x 42 um              5,618
+total                                                  9,234
+core at 54%                                            17,100
+=====================================================  ============
+
+This gives a square core of about 131 um. The slice's outline of
+135 x 135 um leaves up to 2 um on each side for the core margin and the
+pins. Timing repair and hold buffers add cells after placement, so the
+outline is corrected at the first placement.
+
+Staging banks
+-------------
+
+The eight SRAMs sit in the north part of the slice core, centred east to
+west, as two rows of two facing pairs. In each pair the low word is
+placed MY and the high word R0, so the pins of both macros, which lie on
+one vertical edge, face a shared channel of about 10 um that holds the
+pair's address, data and enable registers. The block's size follows
+below.
+
+=================================================  ===================
+Dimension                                          Size (um)
+=================================================  ===================
+one pair: 16.72 + 10 + 16.72                       43.44 wide, 42 high
+one row of two pairs, back to back                 86.88 wide
+two rows                                           84 high
+block of eight SRAMs                               about 87 x 84
+=================================================  ===================
+
+A single row of four pairs would be 4 x 43.44 = 174 um wide and does not
+fit in the 131 um core. The transpose array, the converters and the skew
+lines fill the south part of the core, next to the operand pins, and a
+strip of about 5 um between the banks and the north edge holds the
+``stg_`` and ``tile_`` input registers.
+
+North channel
+-------------
+
+The return data and the tile commands reach the slices' north ports
+through the north channel. Each slice has 165 signal ports on its north
+edge (157 inputs and 8 outputs), so the channel carries 330 nets on each
+side of the centre region, between the centre region and slice 1 on the
+west and slice 2 on the east. Its horizontal tracks over the 10 um
+height, taken from the pitches of the ASAP7 technology LEF, are given
+below.
+
+=======  =====================================  ================
+Layer    Pitch (um)                             Tracks in 10 um
+=======  =====================================  ================
+M2       0.036, 0.045 next to the cell rails    222 (6 a row)
+M4       0.048                                  208
+M6       0.064                                  156
+total                                           586
+=======  =====================================  ================
+
+The 330 nets take 56% of these tracks. M2 is shared with the pins of the
+repeaters in the channel, and without it M4 and M6 alone would be 91%
+full, so the nets are spread over all three layers. If global routing
+overflows there, the tile and credit nets move to a south channel
+widened to 10 um.
+
+Pin order
+---------
+
+The pins on the south edge follow the array's column order, with
+column 0 at the west end. Lane l of bus q faces array column 16q + l.
+The groups run from west to east as below, each bus in ascending bit
+order.
+
+========================  ===================  =================================================
+Group                     x (um)               Pins, west to east
+========================  ===================  =================================================
+operand bus 0             1 to 136             ``op0_data[0]`` to ``op0_data[255]``, then
+                                               ``op0_valid``, ``op0_ready``, ``op0_first``,
+                                               ``op0_kind``, ``op0_error``
+operand bus 1             141 to 276           ``op1_*`` in the same order
+tile request              276 to 336           ``tile_req_valid``, ``tile_req_ready``,
+                                               ``tile_req_kind``, ``tile_req_index``
+AXI4 read                 276 to 336           ``m_axi_arvalid``, ``m_axi_arready``,
+                                               ``m_axi_araddr``, ``m_axi_arid``,
+                                               ``m_axi_rvalid``, ``m_axi_rready``,
+                                               ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``,
+                                               ``m_axi_rdata``
+operand bus 2             336 to 471           ``op2_*`` in the same order
+operand bus 3             476 to 611           ``op3_*`` in the same order
+========================  ===================  =================================================
+
+The 590 pins under the centre region fit on M5 at every second track
+(0.096 um), 56.6 um of its 60 um. The 261 pins of an operand bus are
+spread over their slice's 135 um, and the slice has its ``op_`` pins on
+its south edge in the same order, so each bit runs straight south
+through the south channel.
+
+All four slices are placed R0. A slice mirrored about the vertical axis
+would reverse its lanes against the array's columns, and one mirrored
+about the horizontal axis would turn its operand pins away from the
+array. With one orientation, every placement also has the same abstract,
+the same port budgets and the same clock tree.
+
+Clocking
+========
+
+One root buffer at the north end of the centre region drives the top's
+own tree and a trunk that runs west and east along the north channel to
+the four slice clock ports. The branches to slices 1 and 2, which are
+nearer the root, are padded to the delay of those to slices 0 and 3. The
+top's flops and SRAMs are balanced to the slice port latency plus the
+slice's own insertion delay, as read from the routed slice. The planned
+insertion delays are below.
+
+=================================================  ===========  ===========
+Path                                               Plan (ps)    Limit (ps)
+=================================================  ===========  ===========
+root to a slice clock port                         170
+slice clock port to its flops and SRAM clock pins  230
+root to any core-domain flop or SRAM clock pin     400          595
+``ctl_clk`` pin to any control-domain flop         350 to 420   420
+=================================================  ===========  ===========
+
+The control tree is built to the core tree's insertion delay within
+50 ps and under 420 ps. The two trees share no buffer, so OCV acts on
+each in full, and hold repair pads the few hundred bits that cross
+between the domains.
+
+The skew limit of 100 ps over every core-domain flop and SRAM clock pin
+of both levels is shared as below.
+
+=================================================  ============
+Part                                               Skew (ps)
+=================================================  ============
+inside a slice                                     40
+between the trunk's branches at the slice ports    30
+across the top, against the slices' registers      30
+total                                              100
+=================================================  ============
+
+The SRAM clock pins are taken off the macro tree and hung on the
+register tree beside the registers that drive and capture them. A macro
+clock pin balanced on its own sits at another insertion delay than
+those registers, and the difference would fall on the SRAM paths.
+
+Port delays at the block's pins count from the mean clock arrival at
+its own port registers (``at_mean_arrival`` in the constraints), not
+from the ``clk`` pin. The integrator delivers the clocks of the fabric
+and of the array with that latency, which the clock table of the
+hand-off gives. The block then keeps the whole period less the outside
+delay and the setup uncertainty for its side of each port, as below.
+
+=========================================  ===========  ===========  ===========  ===========
+Interface                                  Period (ps)  Outside      Uncertainty  Inside (ps)
+                                                        (ps)         (ps)
+=========================================  ===========  ===========  ===========  ===========
+AXI4 read (``m_axi_*``)                    943          470          28           445
+array edge (``op*``, ``tile_req_*``)       943          330          28           585
+AXI4-Lite (``s_axil_*``)                   1,886        1,040        28           818
+=========================================  ===========  ===========  ===========  ===========
+
+An AXI4 output thus has 943 - 470 - 28 = 445 ps from the mean arrival
+for its register's clock-to-output, buffering and wire. Counted from the
+``clk`` pin instead, a 400 ps tree would leave it 45 ps.
+
+Port budgets
+============
+
+The slice is timed alone against one set of port budgets, which holds in
+all four placements. Every slice is placed R0 with the same pins, each
+operand bus runs straight south to its own die pins, and the north
+budget is set by the farthest slices, 0 and 3. Like the top's, the
+slice's budgets count from the mean clock arrival at its port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 10 38
+
+   * - Ports
+     - Mode
+     - Max (ps)
+     - Min (ps)
+     - Outside the slice
+   * - ``op_data``, ``op_valid``, ``op_first``, ``op_kind``,
+       ``op_error``, ``op_ready``
+     - func
+     - 400
+     - 0
+     - 330 ps of the array and about 70 ps of south-channel wire and
+       port buffer
+   * - ``stg_*``, ``tile_*``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``credit_*``, ``scan_out``
+     - func
+     - 500
+     - 0
+     - the top's register and up to about 300 um of north-channel wire
+       with its repeaters
+   * - every port
+     - shift
+     - 2,000
+     - 0
+     - period 10,000 ps
+
+Inside the slice this leaves 943 - 400 - 28 = 515 ps between an ``op_``
+register and its pin, and 943 - 500 - 28 = 415 ps between a north pin
+and its register. The two sides of a boundary path add up to the period
+less the setup uncertainty (330 + 70 + 515 + 28 = 943 and
+500 + 415 + 28 = 943), so a path that meets both budgets meets flat
+timing. The longest north-channel path runs from the centre region to
+the middle of slice 0 or 3, about 210 um along the channel and up to
+90 um inside the centre region. A minimum of 0 ps makes each side hold
+clean against a change at the mean arrival. The skew between the two
+registers of a boundary path is seen only in flat timing, which checks
+hold there.
+
+Power
+=====
+
+The supply grid uses the layers below. The slice ends at M6 and the top
+carries no signal above M7.
+
+=======  =======  ==================================================================
+Layer    Level    Use
+=======  =======  ==================================================================
+M1, M2   both     rails along every cell row
+M4       slice    supply pins of the SRAMs, the macros' own stripes
+M5       slice    straps over the SRAMs, joining their M4 stripes to M6
+M6       slice    straps across the slice, which are its supply pins
+M7       top      straps joining each slice's M6 pins and the top's lower layers
+M8       top      straps
+M9       top      straps carrying the bumps
+=======  =======  ==================================================================
+
+Power enters through bumps on M9 at a 50 um pitch for each rail, about
+36 a rail over the die, and sign-off takes them as the source points.
+The slice is fed at its M6 pins, which already sit at the top's drop, so
+the two drops add and the 3% limit on static drop is shared between the
+levels as below, at the typical corner of 0.7 V.
+
+=======================================  ==========  ===========
+Level                                    Share       Drop (mV)
+=======================================  ==========  ===========
+top, bumps to the slices' M6 pins        2.5%        17.5
+slice, M6 pins to the cell rails         0.5%        3.5
+total                                    3.0%        21
+=======================================  ==========  ===========
+
+For IR analysis each SRAM draws 2.5 mW, so the SRAMs of one slice draw
+20 mW and the top's own four SRAMs 10 mW.
+
+Sizes
+=====
+
+The prefetch queue depth moves the top's size most. It is planned at
+32 entries, and any depth from 16 to 48 is accepted. The queue must
+cover the walker's block-table latency, the time from a missing page to
+its entry in the queue, which is the fabric latency plus the walker's
+own cache read and fill. The figures below set the depth.
+
+============================================================  ==========
+Quantity                                                      Value
+============================================================  ==========
+cycles to issue one page at line rate (66 lines)              66
+page numbers in one block-table line                          16
+cycles of issue that one block-table line serves              1,056
+entries held back by a lead of 4 pages                        4
+============================================================  ==========
+
+A queue of D entries therefore hides a block-table read of up to
+(D - 4) x 66 cycles, which is 792 cycles at 16 entries, 1,848 at 32 and
+2,904 at 48, against a fabric latency of about 200 cycles. At the
+planned 32 entries a whole block-table line of pages fits in the queue
+beyond the lead, so the walker can read each line while the previous
+line's 1,056 cycles of issue are still queued. The chosen depth and the
+measured cell counts of the slice and the top are set at the first
+synthesis.
