@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------
+#  cooma_kvg_shift.sdc    top constraints in scan shift
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+#  Clocks clk and ctl_clk
+# ------------------------------------------------------------------
+
+# Both clocks shift at 100 MHz from the same edge
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
+
+# Scan shift holds the enable high for the whole of the mode
+set_case_analysis 1 [get_ports scan_en]
+
+set clock_inputs   {clk ctl_clk}
+set typical_macros {fakeram_256x64 fakeregfile_128x64}
+source constraints/kvg_margins.sdc
+
+# ------------------------------------------------------------------
+#  Port budgets
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside    [at_mean_arrival clk]
+set control_outside [at_mean_arrival ctl_clk]
+
+# AXI4-Lite slave and its reset, on ctl_clk
+set control_in  [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid
+                            s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid
+                            s_axil_araddr[*] s_axil_rready}]
+set control_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*]
+                            s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  {*}$control_outside -max 2000 $control_in
+set_input_delay  {*}$control_outside -min 0    $control_in
+set_output_delay {*}$control_outside -max 2000 $control_out
+set_output_delay {*}$control_outside -min 0    $control_out
+
+# Every other port, on clk
+set core_in  [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*]
+                         m_axi_rlast tile_req_valid tile_req_kind tile_req_index[*] op*_ready
+                         rst_n scan_en scan_in[*]}]
+set core_out [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arid[*] m_axi_rready
+                         tile_req_ready op*_data[*] op*_valid op*_first op*_kind op*_error
+                         scan_out[*]}]
+set_input_delay  {*}$core_outside -max 2000 $core_in
+set_input_delay  {*}$core_outside -min 0    $core_in
+set_output_delay {*}$core_outside -max 2000 $core_out
+set_output_delay {*}$core_outside -min 0    $core_out

@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+#  setup.tcl    cooma_kvg design settings
+# ------------------------------------------------------------------
+
+set design     cooma_kvg
+set blackboxes {kvg_slice fakeram_256x64 fakeregfile_128x64}
+set parameters {}
+
+# ------------------------------------------------------------------
+#  Constraints
+# ------------------------------------------------------------------
+
+set sdc(func)   constraints/cooma_kvg_func.sdc
+set sdc(shift)  constraints/cooma_kvg_shift.sdc
+set clock_ports {clk ctl_clk}
+set scan_enable scan_en
+
+# ------------------------------------------------------------------
+#  Hardened slice
+# ------------------------------------------------------------------
+
+set slice_dir           build/kvg_slice
+set block_lef           $slice_dir/kvg_slice.lef
+set block_liberty(slow) $slice_dir/kvg_slice_slow.lib
+set block_liberty(fast) $slice_dir/kvg_slice_fast.lib
+set slices              {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# ------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------
+
+set core_margin    0.54
+set edge_channel   1.0
+set slice_channel  5.0
+set south_channel  5.0
+set north_channel  10.0
+set centre_width   60.0
+set bank_channel   10.0
+set macro_halo     1.0
+
+# Heights in the centre region of the destination table and the
+# page-number cache, above the AXI4 and tile-request input stage
+set table_y        24.0
+set cache_y        66.0
+
+set macro_orientations {R0 MY}
+
+# ------------------------------------------------------------------
+#  Layers
+# ------------------------------------------------------------------
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set pin_layer      M5
+set supply_layer   M9
+
+# ------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------
+
+set place_density 0.60

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+#  cooma_kvg.toml    sign-off configuration of the top level
+# ------------------------------------------------------------------
+
+include = "signoff/cooma_kvg.limits.toml"
+design  = "designs/cooma_kvg.json"
+
+# the flat top holds four slices of about 24,000 cells each
+patience = 4
+
+# ctl_clk is divided from clk outside the block, and its rising edges
+# coincide with every second edge of clk
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/cooma_kvg/synth.v"
+odb   = "build/cooma_kvg/final.odb"
+gds   = "build/cooma_kvg/final.gds"
+
+# ------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cooma_kvg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cooma_kvg_shift.sdc"]
+
+# ------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------
+
+# the kit's model ORs each write into the old word
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# the kit's model has the ports of a single-port RAM
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
