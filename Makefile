@@ -159,3 +159,11 @@ model:
 	$(MAKE) -C model/murphi
 
 FORCE:
+
+# ------------------------------------------------------------------
+#  Floorplan and scan targets on the placed slice
+# ------------------------------------------------------------------
+
+.PHONY: check-floorplan
+check-floorplan: $(SLICE)/placed.odb
+	$(call openroad_stage,kvg_slice,flow/lib/check_floorplan.tcl,check_floorplan)
