@@ -68,11 +68,11 @@ at any time, alone or together with the other, for at least this long.
 ===================  ==============================  ==========================================
 Reset                Minimum length                  Reason
 ===================  ==============================  ==========================================
-``rst_n``            4 cycles of ``clk``             Three register stages of the reset tree
-                                                     reach every core flop within the first
-                                                     cycles, and the start and flush toggles on
-                                                     ``ctl_clk`` need one of its edges (two
-                                                     ``clk`` cycles) to clear.
+``rst_n``            4 cycles of ``clk``             Two register stages of the reset tree
+                                                     reach every core and slice flop, and the
+                                                     start and flush toggles on ``ctl_clk``
+                                                     need one of its edges (two ``clk`` cycles)
+                                                     to clear.
 ``s_axil_aresetn``   2 cycles of ``ctl_clk``         One register stage at the pin, then one
                                                      edge of ``clk`` for the core ends of the
                                                      toggles.
