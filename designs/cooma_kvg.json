@@ -70,7 +70,7 @@
       "+test=out_of_order",
       "+test=errors",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=start_resets",
       "+test=partial",
       "+test=refusals",

@@ -193,7 +193,9 @@ each kind k the index n(k) of the next unread tile, which is 0 when a job
 starts. A request of kind k for index i is handled as follows.
 
 The block takes one request into a holding register and keeps
-``tile_req_ready`` low until that request has been dealt with.
+``tile_req_ready`` low from the cycle after the transfer until that
+request has been dealt with. Outside reset it falls for no other
+reason.
 
 1. No job is running (idle, or every tile of both kinds served): the
    request is held until a job starts.
@@ -201,7 +203,10 @@ The block takes one request into a holding register and keeps
    the tile's page of that kind is resident in all four slices, the
    tile is then sent, and n(k) advances by one.
 3. Otherwise: the request is answered at once with a zero tile (16 rows
-   of positive zero) marked with ``opN_error`` on every bus. STATUS.TILE_ERROR is set, TILE_ERROR_COUNT advances and the
+   of positive zero) marked with ``opN_error`` on every bus. Its lane 0
+   follows the request with the latency of a tile of its kind, 7 cycles
+   for a value tile and 23 for a key tile, which passes the transpose
+   array like any key tile. STATUS.TILE_ERROR is set, TILE_ERROR_COUNT advances and the
    first such request since the start is kept in TILE_ERROR_FIRST. n(k)
    does not change, so the array must request the same index again.
 
@@ -257,6 +262,9 @@ m carries in lane l element l of slot S(m - l), or positive zero where
 that slot is empty or does not exist. ``opq_first``, ``opq_kind`` and
 ``opq_error`` describe slot S(m), the one in lane 0.
 
+In a cycle with ``opq_valid`` low, outside reset, ``opq_data``,
+``opq_first``, ``opq_kind`` and ``opq_error`` are 0.
+
 The 16 rows of a tile fill 16 consecutive slots. Empty slots occur only
 between tiles, when the slice has no next row while earlier rows are
 still in the higher lanes. ``opq_valid`` is high exactly when one of
@@ -295,7 +303,9 @@ The staging write is inside the block. It is seen at the pins through a
 request that waits for its page: lane 0 of a value tile whose request is
 waiting when the last line of its page arrives is on the pins exactly
 4 cycles after that line's bank write, so 9 cycles after that line's R
-transfer.
+transfer. When that last line is the page's scale line and the tile is
+the first of its page, the tile reads the scale first, and lane 0 comes
+at 9 or 10 cycles.
 
 Throughput
 ----------

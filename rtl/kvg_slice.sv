@@ -1,5 +1,5 @@
 // ============================================================================
-// kvg_slice.sv  Slice partition: staging banks to one operand bus
+// kvg_slice.sv  Slice partition from staging banks to one operand bus
 // ============================================================================
 
 module kvg_slice (

@@ -23,12 +23,12 @@ module kvg_slice_transpose (
   input  logic         line_pop
 );
 
-  // The array shifts one line a step toward row 0 (down) or column 0
-  // (across). A filling tile enters at the far edge as the draining tile
-  // leaves at row 0 or column 0, and once full the direction turns, so the
-  // filled tile drains by the other axis while the next one fills behind it.
-  // From row 0 the lines are: the rest of the draining tile, empty lines,
-  // then the rows of the filling tile.
+  // Each step moves every line one place toward row 0, or toward column 0
+  // when across is set. A filling tile enters at the far edge while the
+  // draining tile leaves at row 0 or column 0. Once a tile is full the
+  // direction turns, so it drains along the other axis while the next tile
+  // fills behind it. Counted from the exit, the array holds the rest of the
+  // draining tile, then empty lines, then the rows of the filling tile.
   logic       across;
   logic [4:0] drain_left;
   logic [3:0] fill_count;

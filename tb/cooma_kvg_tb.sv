@@ -348,9 +348,9 @@ module cooma_kvg_tb;
   // Tests
   // --------------------------------------------------------------------------
 
-  // The runs and their helpers are methods of one class. A task of the
-  // module would be copied into every caller, and the bench would then
-  // take most of an hour to compile.
+  // The runs and the tasks they call are methods of one class. A task of
+  // the module would be copied into every caller, and the bench would
+  // then take most of an hour to compile.
   class kvg_tb_runs;
 
     // ------------------------------------------------------------------------

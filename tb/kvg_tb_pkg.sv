@@ -81,16 +81,7 @@ package kvg_tb_pkg;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
-  function automatic void expect_equal(string what, longint unsigned seen, longint unsigned expected);
-    if (seen != expected)
-      fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
-  endfunction
-
   // Core-domain outputs are judged only once the reset has reached them.
-  function automatic bit core_outputs_in_reset();
-    return core_reset && core_reset_cycles >= CORE_RESET_GRACE;
-  endfunction
-
   function automatic bit core_outputs_unknown();
     return core_reset && core_reset_cycles < CORE_RESET_GRACE;
   endfunction
@@ -156,12 +147,6 @@ package kvg_tb_pkg;
     word_index = address[39:2];
     return block_table.exists({address[39:2], 2'b00}) ? block_table[{address[39:2], 2'b00}]
          : mix32(word_index[31:0] ^ mix32({26'd0, word_index[37:32]} ^ 32'h4B564701));
-  endfunction
-
-  function automatic bit [7:0] memory_byte(bit [39:0] address);
-    bit [31:0] word;
-    word = memory_word(address);
-    return word[8*address[1:0] +: 8];
   endfunction
 
   function automatic bit [511:0] memory_line(bit [39:0] address);
