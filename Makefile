@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  Makefile    Cooma-KVG flow from RTL through placement
+#  Makefile    Cooma-KVG flow from RTL to GDS
 # ------------------------------------------------------------------
 
 NUM_THREADS ?= 4
@@ -21,6 +21,7 @@ KLAYOUT  := klayout -zz -r
 
 .DELETE_ON_ERROR:
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice \
+        stitch-slice cts-slice grt-slice route-slice views-slice gds-slice \
         synth-top floorplan-top place-top ci-flow model FORCE
 
 # ------------------------------------------------------------------
@@ -63,11 +64,33 @@ FLOORPLAN_FLOW := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl
 PLACE_FLOW     := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/place.tcl \
                   flow/lib/timing.tcl
 ABSTRACT_FLOW  := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/abstract.tcl
+STITCH_FLOW    := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/chains.tcl flow/lib/stitch.tcl
+CTS_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
+                  flow/lib/chains.tcl flow/lib/cts.tcl
+GRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
+                  flow/lib/global_route.tcl
+DRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/detail_route.tcl
+FINISH_FLOW    := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/finish.tcl
+VIEWS_FLOW     := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/views.tcl
 
 SLICE_SDC := constraints/kvg_slice_func.sdc constraints/kvg_slice_shift.sdc constraints/kvg_margins.sdc
 TOP_SDC   := constraints/cooma_kvg_func.sdc constraints/cooma_kvg_shift.sdc constraints/kvg_margins.sdc
 
-SLICE_VIEWS := $(SLICE)/kvg_slice.lef $(SLICE)/kvg_slice_slow.lib $(SLICE)/kvg_slice_fast.lib
+SLICE_VIEWS  := $(SLICE)/kvg_slice.lef $(SLICE)/kvg_slice_slow.lib $(SLICE)/kvg_slice_fast.lib
+SLICE_LAYOUT := flow/kvg_slice/setup.tcl flow/kvg_slice/layout.tcl
+SLICE_FINAL  := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef \
+                $(SLICE)/final.v $(SLICE)/final.sdc
+SLICE_HANDOFF := $(addprefix $(SLICE)/views/kvg_slice,.lef _slow.lib _fast.lib .v .spef .sdc)
+
+# ------------------------------------------------------------------
+#  Kit layout for streaming
+# ------------------------------------------------------------------
+
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+               $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+STREAM_GDS  := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # ------------------------------------------------------------------
 #  Stage commands
@@ -120,6 +143,53 @@ $(SLICE)/placed.png: $(call sum,$(SLICE)/placed.odb flow/lib/picture.py)
 $(SLICE_VIEWS) &: $(call sum,$(SLICE)/placed.odb $(ABSTRACT_FLOW) $(SLICE_SDC) flow/kvg_slice/setup.tcl)
 	$(call openroad_stage,kvg_slice,flow/lib/abstract.tcl,abstract_slow,CORNERS=slow)
 	$(call openroad_stage,kvg_slice,flow/lib/abstract.tcl,abstract_fast,CORNERS=fast)
+
+# ------------------------------------------------------------------
+#  Slice from placement to GDS
+# ------------------------------------------------------------------
+
+stitch-slice: $(SLICE)/stitched.odb
+cts-slice:    $(SLICE)/cts.odb
+grt-slice:    $(SLICE)/grouted.odb
+route-slice:  $(SLICE_FINAL)
+views-slice:  $(SLICE_HANDOFF)
+gds-slice:    $(SLICE)/final.gds $(SLICE)/final.png
+
+$(SLICE)/stitched.odb: $(call sum,$(SLICE)/placed.odb $(STITCH_FLOW) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/stitch.tcl,stitch)
+
+$(SLICE)/cts.odb: $(call sum,$(SLICE)/stitched.odb $(CTS_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT) \
+                    flow/kvg_slice/clock.tcl)
+	$(call openroad_stage,kvg_slice,flow/lib/cts.tcl,cts)
+
+# Global routing stops the flow on overflow
+$(SLICE)/grouted.odb: $(call sum,$(SLICE)/cts.odb $(GRT_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/global_route.tcl,global_route)
+
+$(SLICE)/routed.odb: $(call sum,$(SLICE)/grouted.odb $(DRT_FLOW) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/detail_route.tcl,detail_route)
+
+$(SLICE_FINAL) &: $(call sum,$(SLICE)/routed.odb $(FINISH_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/finish.tcl,finish)
+
+# Liberty views are written one corner a session, and the typical
+# session only measures the clock
+$(SLICE_HANDOFF) &: $(call sum,$(SLICE_FINAL) $(VIEWS_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/views.tcl,views_slow,CORNERS=slow)
+	$(call openroad_stage,kvg_slice,flow/lib/views.tcl,views_fast,CORNERS=fast)
+	$(call openroad_stage,kvg_slice,flow/lib/views.tcl,views_typical,CORNERS=typical)
+	cp $(SLICE)/final.v    $(SLICE)/views/kvg_slice.v
+	cp $(SLICE)/final.spef $(SLICE)/views/kvg_slice.spef
+	cp $(SLICE)/final.sdc  $(SLICE)/views/kvg_slice.sdc
+
+$(SLICE)/final.gds: $(call sum,$(SLICE)/final.def flow/lib/stream.py)
+	$(KLAYOUT) flow/lib/stream.py -rd design=kvg_slice -rd def_file=$(SLICE)/final.def \
+	  -rd gds_file=$@ -rd lefs="$(STREAM_LEFS)" -rd libraries="$(STREAM_GDS)" \
+	  > $(SLICE)/logs/stream.log 2>&1 || { tail -20 $(SLICE)/logs/stream.log; exit 1; }
+
+$(SLICE)/final.png: $(call sum,$(SLICE)/final.gds flow/lib/layout_picture.py)
+	$(KLAYOUT) flow/lib/layout_picture.py -rd gds_file=$(SLICE)/final.gds -rd out=$(SLICE) \
+	  -rd stem=final > $(SLICE)/logs/final_picture.log 2>&1
 
 # ------------------------------------------------------------------
 #  Top

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cooma_kvg #(
-  parameter int PREFETCH_DEPTH = 32
+  parameter int PREFETCH_DEPTH = 16
 ) (
   // clocks, resets and scan
   input  logic         clk,

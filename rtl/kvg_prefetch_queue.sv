@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kvg_prefetch_queue #(
-  parameter int PREFETCH_DEPTH = 32
+  parameter int PREFETCH_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -56,6 +56,7 @@ module kvg_slice (
   // Staging writes and bank pairs
   // --------------------------------------------------------------------------
 
+  logic [1:0]           drain_request;
   logic [1:0]           drain_enable;
   logic [1:0][7:0]      drain_slot;
   logic [1:0]           drain_pair;
@@ -80,6 +81,7 @@ module kvg_slice (
     .stg_kind      (stg_kind),
     .stg_slot      (stg_slot),
     .stg_data      (stg_data),
+    .drain_request (drain_request),
     .drain_enable  (drain_enable),
     .drain_slot    (drain_slot),
     .drain_pair    (drain_pair),
@@ -138,6 +140,7 @@ module kvg_slice (
     .staged_kind   (staged_kind),
     .staged_slot   (staged_slot),
     .staged_data   (staged_data),
+    .drain_request (drain_request),
     .drain_enable  (drain_enable),
     .drain_slot    (drain_slot),
     .drain_pair    (drain_pair),

@@ -24,6 +24,7 @@ module kvg_slice_read (
   input  logic [7:0]           staged_slot,
   input  logic [127:0]         staged_data,
 
+  output logic [1:0]           drain_request,
   output logic [1:0]           drain_enable,
   output logic [1:0][7:0]      drain_slot,
   output logic [1:0]           drain_pair,
@@ -93,6 +94,7 @@ module kvg_slice_read (
       .write_valid      (staged_valid && staged_kind == kind[0]),
       .write_slot       (staged_slot),
       .write_data       (staged_data),
+      .drain_request    (drain_request[kind]),
       .drain_enable     (drain_enable[kind]),
       .drain_slot       (drain_slot[kind]),
       .drain_pair       (drain_pair[kind]),

@@ -21,6 +21,7 @@ module kvg_slice_stream (
   input  logic [7:0]   write_slot,
   input  logic [127:0] write_data,
 
+  output logic         drain_request,
   output logic         drain_enable,
   output logic [7:0]   drain_slot,
   output logic         drain_pair,
@@ -136,12 +137,13 @@ module kvg_slice_stream (
   // Read issue
   // --------------------------------------------------------------------------
 
-  logic       busy;
-  command_t   tile;
-  logic       scale_pending;
-  logic [3:0] row;
-  logic       read_pair;
-  logic [1:0] pending;
+  logic        busy;
+  command_t    tile;
+  logic        scale_pending;
+  logic [3:0]  row;
+  logic [15:0] row_sides;
+  logic        scale_side;
+  logic [1:0]  pending;
 
   logic       space;
   logic       read_wanted;
@@ -163,12 +165,15 @@ module kvg_slice_stream (
   assign take        = candidate_valid && (!busy || last_read);
   assign free        = last_read && tile.last && !tile.error;
 
-  // Zero tiles pass through the row queue without a bank access
-  assign drain_enable = (issue_scale || issue_row) && !read_error;
+  // Zero tiles pass through the row queue without a bank access. The write
+  // steering follows the request, which depends on registers only, and the
+  // later issue decision reaches just the chip enable.
+  assign drain_request = read_wanted && !read_error;
+  assign drain_enable  = (issue_scale || issue_row) && !read_error;
 
   always_comb begin
     if (busy) begin
-      drain_pair = read_pair;
+      drain_pair = scale_pending ? scale_side : row_sides[row];
       if (scale_pending)
         drain_slot = {SCALE_BASE, tile.position};
       else
@@ -192,7 +197,6 @@ module kvg_slice_stream (
   command_t   tile_d;
   logic       scale_pending_d;
   logic [3:0] row_d;
-  logic [7:0] read_slot_d;
 
   always_comb begin
     busy_d          = busy;
@@ -213,11 +217,6 @@ module kvg_slice_stream (
       if (last_read)
         busy_d = 1'b0;
     end
-
-    if (scale_pending_d)
-      read_slot_d = {SCALE_BASE, tile_d.position};
-    else
-      read_slot_d = {tile_d.position, tile_d.half, row_d};
   end
 
   always_ff @(posedge clk) begin
@@ -234,11 +233,14 @@ module kvg_slice_stream (
     end
   end
 
-  // The pair of the next read is looked up a cycle ahead. Slots of an
-  // accepted tile are resident, so their bits no longer change.
+  // The location bits of a tile's rows and scale are copied when it is
+  // taken. Its page is resident by then, so the bits no longer change.
   always_ff @(posedge clk) begin
-    tile      <= tile_d;
-    read_pair <= location[read_slot_d];
+    tile <= tile_d;
+    if (take) begin
+      row_sides  <= location[{candidate.position, candidate.half, 4'd0} +: 16];
+      scale_side <= location[{SCALE_BASE, candidate.position}];
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -11,6 +11,7 @@ module kvg_slice_write (
   input  logic [7:0]           stg_slot,
   input  logic [127:0]         stg_data,
 
+  input  logic [1:0]           drain_request,
   input  logic [1:0]           drain_enable,
   input  logic [1:0][7:0]      drain_slot,
   input  logic [1:0]           drain_pair,
@@ -57,6 +58,8 @@ module kvg_slice_write (
   // Without a drain the write avoids the pair that the scale read wants, or
   // else follows the slot's parity, so that a later drain of the page
   // alternates pairs and leaves every other cycle for a scale read.
+  // Steering and addresses follow the drain request. A request that is not
+  // issued, because the row queue is full, leaves its pair idle that cycle.
   logic [1:0] kind_write;
   logic [1:0] write_side;
 
@@ -64,7 +67,7 @@ module kvg_slice_write (
     for (int kind = 0; kind < 2; kind++) begin
       kind_write[kind] = staged_valid && staged_kind == kind[0];
 
-      if (drain_enable[kind])
+      if (drain_request[kind])
         write_side[kind] = !drain_pair[kind];
       else if (scale_request[kind])
         write_side[kind] = !scale_pair[kind];
@@ -72,7 +75,7 @@ module kvg_slice_write (
         write_side[kind] = staged_slot[0];
 
       scale_grant[kind] = scale_request[kind]
-                          && (!drain_enable[kind]
+                          && (!drain_request[kind]
                               || (scale_pair[kind] != drain_pair[kind] && !kind_write[kind]));
     end
   end
@@ -83,11 +86,11 @@ module kvg_slice_write (
 
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
-      drain_here[pair] = drain_enable[pair / 2] && drain_pair[pair / 2] == pair[0];
+      drain_here[pair] = drain_request[pair / 2] && drain_pair[pair / 2] == pair[0];
       write_here[pair] = kind_write[pair / 2] && write_side[pair / 2] == pair[0];
       scale_here[pair] = scale_grant[pair / 2] && scale_pair[pair / 2] == pair[0];
 
-      pair_enable[pair] = drain_here[pair] || write_here[pair] || scale_here[pair];
+      pair_enable[pair] = (drain_here[pair] && drain_enable[pair / 2]) || write_here[pair] || scale_here[pair];
       pair_write[pair]  = write_here[pair];
 
       if (write_here[pair])
