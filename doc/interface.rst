@@ -303,9 +303,10 @@ The staging write is inside the block. It is seen at the pins through a
 request that waits for its page: lane 0 of a value tile whose request is
 waiting when the last line of its page arrives is on the pins exactly
 4 cycles after that line's bank write, so 9 cycles after that line's R
-transfer. When that last line is the page's scale line and the tile is
-the first of its page, the tile reads the scale first, and lane 0 comes
-at 9 or 10 cycles.
+transfer, when the slice has already read the page's scale ahead. When
+the tile must first read its own scale, as when the last line is the
+page's scale line or the page follows a reset, lane 0 comes one cycle
+later.
 
 Throughput
 ----------

@@ -114,7 +114,11 @@ kind, so the credits free positions in order. A page that the job does
 not fill is freed after its last tile of the job.
 
 The dispatcher holds, for each kind and position, the page held there
-and the count of its lines written. A tile is resident when its
+and the count of its lines written. The page is the running page count
+that picks the position, counted across jobs, and a lap bit of it is
+enough because only page g or g - 7 can stand at g's position. The job's
+own page index is not: after a job of 7 pages, or 8 one-page jobs, a
+stale record of an earlier job would match. A tile is resident when its
 position holds its page with all 33 lines of the kind written.
 
 Issue per kind keeps the line rate when one kind leads. With keys 3
@@ -582,6 +586,73 @@ A queue of D entries therefore hides a block-table read of up to
 2,904 at 48, against a fabric latency of about 200 cycles. At the
 planned 32 entries a whole block-table line of pages fits in the queue
 beyond the lead, so the walker can read each line while the previous
-line's 1,056 cycles of issue are still queued. The chosen depth and the
-measured cell counts of the slice and the top are set at the first
-synthesis.
+line's 1,056 cycles of issue are still queued. The depth is set to 16 from the first synthesis
+of the project's flow, as the table below gives. Every depth leaves the
+top above its planned 16,000 cells; the excess is in the walker's cache
+directory, the return pipeline and the tag pool, which the function
+needs, so nothing is cut or padded.
+
+=======================  ================  ==================
+``PREFETCH_DEPTH``       Top cells         Slice cells
+=======================  ================  ==================
+16 (chosen)              19,523            27,144
+20                       19,928            27,144
+32                       21,031            27,144
+=======================  ================  ==================
+
+The slice is 13% above its planned 24,000 cells for the same reason:
+its 6,794 flip-flops (transpose array, skew lines, scale registers and
+location bits) are set by the function.
+
+Protocol model
+==============
+
+The tag, slot and credit protocol is checked in Murphi by two models
+(``make model``, built with rumur). They use the smallest size at which
+requests collide: two tags, two ring positions a kind and two data lines
+a page.
+
+=========================  ===========================================  ===========================
+Model                      Content                                      Left out
+=========================  ===========================================  ===========================
+messages                   walker read at each start, issuer with a     scale line, credit delay,
+                           queue of depth 2, tag pool, destination      resets, cache, error
+                           table, a fabric that returns in any order    capture; 2 slices and a
+                           with OKAY or error, return, staging write,   command queue of 1
+                           dispatcher with holding register, lead rule
+                           and zero tiles, slice queues, drain and
+                           ring credits, back-to-back jobs of 1 tile,
+                           1 page and 2.5 pages; every unexpected
+                           message is an error
+return pipeline            one rule a clock edge: issue, R register,    key banks (one key position
+                           destination read, tag free and line count    read when resident), one
+                           at edge 3, ``stg_`` register, bank write     slice, no output
+                           at edge 5, dispatcher check, ping and pong   backpressure, refusals
+                           pairs with location bits, written flags,
+                           current and next scale registers, credits
+=========================  ===========================================  ===========================
+
+Both check that a tag and a ring position have one owner, that every row
+read is the line written for its page and slot, that tiles of a kind are
+read and positions freed in order, and that every job completes. The
+messages model reaches 5.7 million states and the return pipeline 8.4
+million, each in about three minutes on four threads. A protocol bug was
+planted one at a time in scratch copies (a tag freed before its
+destination read, a credit one tile early, residency on the count alone,
+a write pair chosen by slot parity, a written flag never cleared and
+others), and each was reported with a counterexample.
+
+The models settled the points below.
+
+* A tile that waits for its page is its page's first tile, so when no
+  scale register holds its scale it reads the scale first and lane 0
+  comes one cycle later than the 4 cycles after the last bank write.
+* The residency record holds the running page count, as stated above.
+* The lead rule prevents a hang only while the lead L satisfies
+  L <= R + D, with R ring positions a kind and D the queue depth. With 4
+  pages against 7 + 16 the design has a wide margin; without the rule a
+  job of more than R + D pages can hang with the array asking for keys
+  alone.
+* Freeing the tag at edge 3 has one edge of margin (edge 2 passes, edge
+  1 fails). Counting lines at edge 3 has none: a count at edge 2 lets a
+  tile read a line before it is written.
