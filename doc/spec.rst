@@ -138,12 +138,13 @@ Unit                       Function
                            its kind that the drain does not read, location bit of each slot
 ``kvg_slice_banks``        eight 256x64 SRAMs: for each kind a ping pair and a pong pair,
                            each pair storing a 128-bit quarter as low and high word
-``kvg_slice_read``         command queues, a key and a value read stream in the same
-                           cycle, scale registers with a written flag per scale slot,
-                           credits
+``kvg_slice_read``         a key and a value read stream in the same cycle, each a
+                           ``kvg_slice_stream`` with its command queue, reads, scale
+                           registers, written flags and credits
 ``kvg_slice_transpose``    16x16 array of FP8 bytes, written by rows and read by columns,
                            the direction alternating each tile
-``kvg_slice_convert``      16 lanes of E4M3 times E8M0 to BF16
+``kvg_slice_convert``      16 lanes of E4M3 times E8M0 to BF16, each a
+                           ``kvg_slice_convert_lane``
 ``kvg_slice_skew``         lanes delayed 0 to 15 transfers, the valid and ready stream, a
                            two-entry skid register behind the registered ``op_ready``
 =========================  ================================================================
@@ -167,9 +168,17 @@ by the write of slot 224 + p and cleared when position p is freed. The
 next-page scale is read in a cycle that leaves its pair free, only once
 its flag is set. When a page's first tile starts and no scale register
 holds that page's position, the tile reads its own scale first, whatever
-the flag says. The read costs one cycle, which the transpose fill hides
-for a key tile. This covers a page whose scale line arrives last and a
+the flag says. The read costs one cycle, so such a value tile reaches the
+pins at 8 cycles and such a key tile at 24. The next-page register
+serves the position after the last one started, and a staging write of
+that position's scale line loads it directly, so a page whose scale line
+arrives last still needs no read of its own. This covers a page whose scale line arrives last and a
 run of tiles of one kind that leaves no free cycle on the pair.
+
+With no drain of its kind, a staging write avoids the pair that the
+scale read wants and otherwise goes by slot parity, so that later drains
+alternate pairs and leave cycles free for the scale read. Location bits
+are not reset, because every slot is written before it is read.
 
 Output stream
 -------------
@@ -177,7 +186,12 @@ Output stream
 The slice forms at most one row a cycle, from the value stream or from
 the transpose array, and keeps a tile's 16 rows back to back. Tiles of a
 kind leave in command order. A value tile may leave ahead of a key tile
-that is still filling the transpose array. The skew line advances on
+that is still filling the transpose array; when tiles of both kinds are
+ready they take turns at tile boundaries. A zero tile takes its kind's
+normal path without bank reads, so a key zero tile also fills the
+transpose array. ``op_ready`` drives only the output register's load
+enable and the valid bits; every earlier stage sees the registered skid
+state. The skew line advances on
 every transfer and in every cycle in which ``op_valid`` is low.
 
 Slice ports

@@ -124,11 +124,20 @@ module kvg_slice_stream (
   logic         hit_current;
   logic         hit_next;
   logic         need_scale;
+  logic         incoming_held;
+  logic         incoming_scale;
   logic         target_held;
 
   assign hit_current = current_valid && current_position == candidate.position;
   assign hit_next    = next_valid && next_position == candidate.position;
   assign need_scale  = !candidate.error && !hit_current && !hit_next;
+
+  // The queue is empty whenever the stream is idle, so an idle stream
+  // decides its first read from the input register alone. This keeps the
+  // queue select off the path to the bank address.
+  assign incoming_held  = (current_valid && current_position == command_position)
+                          || (next_valid && next_position == command_position);
+  assign incoming_scale = !command_error && !incoming_held;
 
   assign target_held = (current_valid && current_position == target)
                        || (next_valid && next_position == target);
@@ -156,9 +165,9 @@ module kvg_slice_stream (
 
   // Rows issued and not yet popped stay within the two-entry row queue
   assign space       = pending != 2'd2 || row_pop;
-  assign read_wanted = busy || candidate_valid;
-  assign read_scale  = busy ? scale_pending : need_scale;
-  assign read_error  = busy ? tile.error : candidate.error;
+  assign read_wanted = busy || command_valid;
+  assign read_scale  = busy ? scale_pending : incoming_scale;
+  assign read_error  = busy ? tile.error : command_error;
   assign issue_scale = read_wanted && read_scale;
   assign issue_row   = read_wanted && !read_scale && space;
   assign last_read   = busy && issue_row && row == 4'd15;
@@ -179,12 +188,12 @@ module kvg_slice_stream (
       else
         drain_slot = {tile.position, tile.half, row};
     end else begin
-      if (need_scale) begin
-        drain_slot = {SCALE_BASE, candidate.position};
-        drain_pair = location[{SCALE_BASE, candidate.position}];
+      if (incoming_scale) begin
+        drain_slot = {SCALE_BASE, command_position};
+        drain_pair = location[{SCALE_BASE, command_position}];
       end else begin
-        drain_slot = {candidate.position, candidate.half, 4'd0};
-        drain_pair = location[{candidate.position, candidate.half, 4'd0}];
+        drain_slot = {command_position, command_half, 4'd0};
+        drain_pair = location[{command_position, command_half, 4'd0}];
       end
     end
   end

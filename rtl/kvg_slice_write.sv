@@ -83,7 +83,10 @@ module kvg_slice_write (
   logic [3:0] drain_here;
   logic [3:0] write_here;
   logic [3:0] scale_here;
+  logic [3:0] write_beside;
 
+  // The drain pair arrives last, so it makes the final address choice. A
+  // pair that the drain leaves takes the write whenever there is one.
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
       drain_here[pair] = drain_request[pair / 2] && drain_pair[pair / 2] == pair[0];
@@ -93,10 +96,15 @@ module kvg_slice_write (
       pair_enable[pair] = (drain_here[pair] && drain_enable[pair / 2]) || write_here[pair] || scale_here[pair];
       pair_write[pair]  = write_here[pair];
 
-      if (write_here[pair])
-        pair_address[pair] = staged_slot;
-      else if (drain_here[pair])
+      if (drain_request[pair / 2])
+        write_beside[pair] = kind_write[pair / 2];
+      else
+        write_beside[pair] = write_here[pair];
+
+      if (drain_here[pair])
         pair_address[pair] = drain_slot[pair / 2];
+      else if (write_beside[pair])
+        pair_address[pair] = staged_slot;
       else
         pair_address[pair] = scale_slot[pair / 2];
     end

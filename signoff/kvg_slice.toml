@@ -62,6 +62,11 @@ load_ff   = 4
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# in the rest of the design around the slice, which the bench needs
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 # ------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------

@@ -19,7 +19,8 @@ set scan_enable scan_en
 #  Hardened slice
 # ------------------------------------------------------------------
 
-set slice_dir           build/kvg_slice
+# the slice's views sit beside this level's own build folder
+set slice_dir           [file join [file dirname $::env(OUT_DIR)] kvg_slice]
 set block_lef           $slice_dir/kvg_slice.lef
 set block_liberty(slow) $slice_dir/kvg_slice_slow.lib
 set block_liberty(fast) $slice_dir/kvg_slice_fast.lib
