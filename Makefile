@@ -22,7 +22,8 @@ KLAYOUT  := klayout -zz -r
 .DELETE_ON_ERROR:
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice \
         stitch-slice cts-slice grt-slice route-slice views-slice gds-slice \
-        synth-top floorplan-top place-top ci-flow model FORCE
+        synth-top floorplan-top place-top stitch-top cts-top grt-top route-top gds-top \
+        ci-flow model FORCE
 
 # ------------------------------------------------------------------
 #  Content sums
@@ -76,11 +77,15 @@ VIEWS_FLOW     := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl f
 SLICE_SDC := constraints/kvg_slice_func.sdc constraints/kvg_slice_shift.sdc constraints/kvg_margins.sdc
 TOP_SDC   := constraints/cooma_kvg_func.sdc constraints/cooma_kvg_shift.sdc constraints/kvg_margins.sdc
 
-SLICE_VIEWS  := $(SLICE)/kvg_slice.lef $(SLICE)/kvg_slice_slow.lib $(SLICE)/kvg_slice_fast.lib
+SLICE_VIEWS  := $(SLICE)/kvg_slice.lef $(SLICE)/kvg_slice_slow.lib $(SLICE)/kvg_slice_fast.lib \
+                $(SLICE)/kvg_slice_typical.lib
 SLICE_LAYOUT := flow/kvg_slice/setup.tcl flow/kvg_slice/layout.tcl
 SLICE_FINAL  := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef \
                 $(SLICE)/final.v $(SLICE)/final.sdc
 SLICE_HANDOFF := $(addprefix $(SLICE)/views/kvg_slice,.lef _slow.lib _fast.lib .v .spef .sdc)
+
+TOP_LAYOUT := flow/cooma_kvg/setup.tcl flow/cooma_kvg/layout.tcl
+TOP_FINAL  := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v $(TOP)/final.sdc
 
 # ------------------------------------------------------------------
 #  Kit layout for streaming
@@ -143,6 +148,7 @@ $(SLICE)/placed.png: $(call sum,$(SLICE)/placed.odb flow/lib/picture.py)
 $(SLICE_VIEWS) &: $(call sum,$(SLICE)/placed.odb $(ABSTRACT_FLOW) $(SLICE_SDC) flow/kvg_slice/setup.tcl)
 	$(call openroad_stage,kvg_slice,flow/lib/abstract.tcl,abstract_slow,CORNERS=slow)
 	$(call openroad_stage,kvg_slice,flow/lib/abstract.tcl,abstract_fast,CORNERS=fast)
+	$(call openroad_stage,kvg_slice,flow/lib/abstract.tcl,abstract_typical,CORNERS=typical)
 
 # ------------------------------------------------------------------
 #  Slice from placement to GDS
@@ -213,6 +219,44 @@ $(TOP)/placed.odb: $(call sum,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(PLACE_FLOW) 
 
 $(TOP)/placed.png: $(call sum,$(TOP)/placed.odb flow/lib/picture.py)
 	$(KLAYOUT) flow/lib/picture.py -rd design=cooma_kvg -rd out=$(TOP) > $(TOP)/logs/picture.log 2>&1
+
+# ------------------------------------------------------------------
+#  Top from placement to GDS
+# ------------------------------------------------------------------
+
+stitch-top: $(TOP)/stitched.odb
+cts-top:    $(TOP)/cts.odb
+grt-top:    $(TOP)/grouted.odb
+route-top:  $(TOP_FINAL)
+gds-top:    $(TOP)/final.gds $(TOP)/final.png
+
+$(TOP)/stitched.odb: $(call sum,$(TOP)/placed.odb $(STITCH_FLOW) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/stitch.tcl,stitch)
+
+$(TOP)/cts.odb: $(call sum,$(TOP)/stitched.odb $(SLICE_HANDOFF) $(CTS_FLOW) $(TOP_SDC) $(TOP_LAYOUT) \
+                  flow/cooma_kvg/clock.tcl)
+	$(call openroad_stage,cooma_kvg,flow/lib/cts.tcl,cts)
+
+$(TOP)/grouted.odb: $(call sum,$(TOP)/cts.odb $(GRT_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/global_route.tcl,global_route)
+
+$(TOP)/routed.odb: $(call sum,$(TOP)/grouted.odb $(DRT_FLOW) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/detail_route.tcl,detail_route)
+
+$(TOP_FINAL) &: $(call sum,$(TOP)/routed.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/finish.tcl,finish)
+
+# The slices come from their own GDS, which replaces their abstracts
+$(TOP)/final.gds: $(call sum,$(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/kvg_slice.lef \
+                    flow/lib/stream.py)
+	$(KLAYOUT) flow/lib/stream.py -rd design=cooma_kvg -rd def_file=$(TOP)/final.def \
+	  -rd gds_file=$@ -rd lefs="$(STREAM_LEFS) $(SLICE)/views/kvg_slice.lef" \
+	  -rd libraries="$(STREAM_GDS) $(SLICE)/final.gds" \
+	  > $(TOP)/logs/stream.log 2>&1 || { tail -20 $(TOP)/logs/stream.log; exit 1; }
+
+$(TOP)/final.png: $(call sum,$(TOP)/final.gds flow/lib/layout_picture.py)
+	$(KLAYOUT) flow/lib/layout_picture.py -rd gds_file=$(TOP)/final.gds -rd out=$(TOP) \
+	  -rd stem=final > $(TOP)/logs/final_picture.log 2>&1
 
 # ------------------------------------------------------------------
 #  Checks and models

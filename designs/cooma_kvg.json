@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/cooma_kvg/setup.tcl",
     "sdc": [
-      "constraints/cooma_kvg_func.sdc",
-      "constraints/cooma_kvg_shift.sdc"
+      "constraints/cooma_kvg_func.sdc"
     ]
   },
   "goal": {

@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/kvg_slice/setup.tcl",
     "sdc": [
-      "constraints/kvg_slice_func.sdc",
-      "constraints/kvg_slice_shift.sdc"
+      "constraints/kvg_slice_func.sdc"
     ]
   },
   "goal": {

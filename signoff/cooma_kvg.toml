@@ -43,6 +43,13 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# the hardened slice, placed four times; its views come from the
+# slice's own build
+[[macro]]
+name  = "kvg_slice"
+lef   = "build/kvg_slice/kvg_slice.lef"
+lib   = { slow = "build/kvg_slice/kvg_slice_slow.lib", typical = "build/kvg_slice/kvg_slice_typical.lib", fast = "build/kvg_slice/kvg_slice_fast.lib" }
+
 # ------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------

@@ -16,8 +16,9 @@ set flavours {L LVT R RVT SL SLVT}
 #  Corners
 # ------------------------------------------------------------------
 
-# slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
-set corners {slow SS fast FF}
+# slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C; typical serves only
+# the timing views that sign-off reads at its typical corner
+set corners {slow SS fast FF typical TT}
 
 foreach {corner code} $corners {
   set liberty($corner) {}

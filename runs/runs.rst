@@ -1,0 +1,33 @@
+=========================
+Cooma-KVG runs
+=========================
+
+.. sectnum::
+
+Runs of the flow
+================
+
+Each run of the flow that decided something is listed below. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of
+setup uncertainty, on ideal clocks at zero latency, because no clock
+tree is built before routing. Hold, overflow and DRC columns read "not
+run" until a run reaches the stage that measures them. Area is the
+placed design area (standard cells, taps and macros).
+
+====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
+Run   Level       Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC        Area (um2)  Record
+====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
+P1    kvg_slice   global     -95.6     -2,968.6  not run   not run   not run    10,145      placement.rst
+P1    cooma_kvg   global     -126.1    -461.5    not run   not run   not run    83,204      placement.rst
+P2    kvg_slice   placed     +3.3      0         not run   not run   not run    10,145      placement.rst
+P2    cooma_kvg   placed     +16.7     0         not run   not run   not run    83,204      placement.rst
+D1    cooma_kvg   synthesis  --        --        --        --        --         --          prefetch-depth.rst
+P3    kvg_slice   placed     +40.2     0         not run   not run   not run    10,128      placement.rst
+P3    cooma_kvg   placed     +36.4     0         not run   not run   not run    82,860      placement.rst
+====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
+
+The top's area includes the four slices as macros of 138.78 um square.
+P1 and P2 ran on the RTL as it stood before the first commit of the
+RTL; P3 ran on commit 9dea257, with ``make BUILD=build/lead/rel
+place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
+minutes 42 seconds on four threads.
