@@ -82,7 +82,8 @@
   "model": "model/kvg_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "kvg_slice"
   ],
   "platform": "asap7",
   "flow": {

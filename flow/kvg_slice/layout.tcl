@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+#  layout.tcl    kvg_slice settings from scan to GDS
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------
+
+# Chains 4q to 4q + 3 of slice q are numbered 0 to 3 at its ports
+set scan_chains    {clk {0 1 2 3}}
+set scan_band      2.16
+set leaf_band      8.64
+set scan_inverter  INVx1_ASAP7_75t_L
+
+# ------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------
+
+set sram_clock_pins {fakeram_256x64 clk}
+
+# SLVT buffers take about 40 ps off the insertion delay and 20 ps off
+# the skew against LVT ones, for about 1,100 cells
+set clock_root      BUFx16f_ASAP7_75t_SL
+set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_input     BUFx12f_ASAP7_75t_SL
+
+# Transition limit at the clock pins, read at the typical corner
+set clock_slew_limit 60
+
+# ------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------
+
+set setup_margin  10
+set hold_margin   6
+set hold_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------
+
+set route_adjustment  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# ------------------------------------------------------------------
+#  Filler
+# ------------------------------------------------------------------
+
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_L}
