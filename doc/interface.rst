@@ -291,21 +291,26 @@ on the pins.
 Path                                Cycles    Limit of the specification
 ==================================  ========  ================================
 value tile request to lane 0        7 or 8    8
-key tile request to lane 0          23        24
+key tile request to lane 0          23 or 24  24
 R transfer to staging-bank write    5         5
 ==================================  ========  ================================
 
-A value tile takes 8 cycles when it is the first tile of its page and
-the slice has not yet read that page's scale ahead, because it then
-reads the scale first. A key tile hides that read in its fill.
+A slice reads the scale of the page after the one that it last started
+ahead of time, in the first cycle after that page's scale line is
+written in which the bank pair holding it is free, and a staging write
+of that scale line loads it directly. A tile whose scale is held that
+way takes 7 cycles (value) or 23 (key). The first tile of a page whose
+scale has not been read ahead, as the first page after ``rst_n`` or a
+page reached while a run of tiles left its pair no free cycle, reads the
+scale first and takes one cycle more.
 
 The staging write is inside the block. It is seen at the pins through a
 request that waits for its page: lane 0 of a value tile whose request is
 waiting when the last line of its page arrives is on the pins exactly
 4 cycles after that line's bank write, so 9 cycles after that line's R
-transfer, when the slice has already read the page's scale ahead. When
-the tile must first read its own scale, as when the last line is the
-page's scale line or the page follows a reset, lane 0 comes one cycle
+transfer, and 25 cycles for a key tile, which adds the fill. This holds
+whichever line of the page comes last, its scale line included; a tile
+that must read its own scale for the reasons above comes one cycle
 later.
 
 Throughput
@@ -412,7 +417,9 @@ Block-table entries are cached between jobs. A cached entry is used
 only if an earlier job read it from a line without an error response and
 the entry was at or below that job's last page. The line that holds the
 job's last page is always read again. Software that changes an entry
-that an earlier job used must write FLUSH before the next start.
+that an earlier job used must write FLUSH before the next start. Which
+cached line a fill replaces is free, so a later job may read a line
+again that an earlier one left in the cache.
 
 Requests that meet
 ==================

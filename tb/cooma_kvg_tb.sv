@@ -801,8 +801,8 @@ module cooma_kvg_tb;
       if (stage_latencies.size() != 0) begin
         foreach (stage_latencies[index])
           if (stage_latencies[index] != STAGE_LATENCY)
-            fail($sformatf("lane 0 of a waiting value tile %0d cycles after its page's last line, expected %0d",
-                           stage_latencies[index] + WAITING_LATENCY - STAGE_LATENCY, WAITING_LATENCY));
+            fail($sformatf("staging write latency of %0d cycles seen through a waiting tile, expected %0d",
+                           stage_latencies[index], STAGE_LATENCY));
         figure("stage_write_latency", $sformatf("%0d", maximum(stage_latencies)));
       end
 
@@ -896,75 +896,110 @@ module cooma_kvg_tb;
     // Run: latency
     // ------------------------------------------------------------------------
 
-    // Lane 0 of a value tile whose request waits for its page, released
-    // by the page's last value line.
-    task measure_waiting_value(kvg_job target, int unsigned page, bit [39:0] held, int measure);
+    // Lane 0 of the first tile of a page whose request waits for the page,
+    // released by the page's last line of its kind.
+    task measure_waiting(kvg_job target, int kind, int unsigned page, bit [39:0] held, int measure);
       int unsigned taken;
       int unsigned begin_cycle;
 
       begin_cycle = cycle;
-      while (!fabric.line_outstanding(held) || target.lines_returned[2 * page + VALUE] < 32) begin
+      while (!fabric.line_outstanding(held) || target.lines_returned[2 * page + kind] < 32) begin
         if (cycle - begin_cycle > 4000) begin
-          fail($sformatf("job %0d: value lines of page %0d not issued", target.number, page));
+          fail($sformatf("job %0d: %s lines of page %0d not issued", target.number,
+                         kind == KEY ? "key" : "value", page));
           return;
         end
         @(cycle_done);
       end
       wait_idle();
       taken = array.transfers;
-      array.push_request(VALUE, 2 * page, 0, measure);
+      array.push_request(kind, 2 * page, 0, measure);
       while (array.transfers == taken)
         @(cycle_done);
       wait_cycles(12);
       if (!array.holding)
-        fail($sformatf("value request %0d dealt with before its page's last line", 2 * page));
+        fail($sformatf("%s request %0d dealt with before its page's last line",
+                       kind == KEY ? "key" : "value", 2 * page));
       fabric.release_line(held);
       wait_idle();
     endtask
 
-    task run_latency();
-      kvg_job    first;
-      kvg_job    second;
-      bit [39:0] held [3];
+    // Waits until both kinds of page have been resident for a while, so
+    // that an idle slice has read the page's scales ahead.
+    task wait_resident(kvg_job target, int unsigned page);
+      int unsigned begin_cycle;
+      begin_cycle = cycle;
+      while (!target.resident(page, KEY) || !target.resident(page, VALUE)) begin
+        if (cycle - begin_cycle > 4000) begin
+          fail($sformatf("job %0d: page %0d not resident", target.number, page));
+          return;
+        end
+        @(cycle_done);
+      end
+      wait_cycles(20);
+    endtask
 
-      watchdog_cycles       = 12000;
+    task run_latency();
+      kvg_job      first;
+      kvg_job      second;
+      bit [39:0]   held [6];
+      int unsigned page;
+
+      watchdog_cycles       = 14000;
       fabric.latency_min    = 8;
       fabric.latency_spread = 8;
       wait_cycles(16);
 
-      // request to lane 0, page resident, bus idle
-      first = new_job(224);
+      // Request to lane 0, page resident, bus idle. The job laps the ring,
+      // so pages 7 and 8 reuse the positions of pages 0 and 1. Only the
+      // first page after rst_n may have to read its scale on its own.
+      first = new_job(288);
       load_descriptor(first);
       start_job(first);
-      wait_for_lines(first);
-      wait_cycles(8);
       for (int unsigned index = 0; index < first.tiles; index++) begin
+        wait_resident(first, index / 2);
         wait_idle();
-        array.push_request(VALUE, index, 0, 1);
+        array.push_request(VALUE, index, 0, index < 2 ? 1 : 5);
         wait_idle();
-        array.push_request(KEY, index, 0, 1);
+        array.push_request(KEY, index, 0, index < 2 ? 1 : 5);
+
+        // zero tiles between the halves of the last page before the wrap
+        if (index == 12) begin
+          request_alone(VALUE, 14, 5);
+          request_alone(KEY, 14, 5);
+        end
       end
       finish_job(first);
 
-      // last value line of a page held back: the scale line, a data line
-      // in the middle, and token 31
+      // The last line of a page's kind held back: the scale line, a data
+      // line in the middle, and token 31, for either kind.
       second = new_job(224);
       second.snapshot();
       held[0] = second.line_address(0, VALUE_SCALE_LINE);
       held[1] = second.line_address(1, 32 + 17);
       held[2] = second.line_address(2, 32 + 31);
+      held[3] = second.line_address(3, KEY_SCALE_LINE);
+      held[4] = second.line_address(4, 5);
+      held[5] = second.line_address(5, 31);
       foreach (held[index])
         fabric.hold_line[held[index]] = 1;
       load_descriptor(second);
       start_job(second);
-      for (int unsigned page = 0; page < second.pages; page++) begin
-        if (page < 3)
-          measure_waiting_value(second, page, held[page], page == 0 ? 4 : 2);
-        else
-          array.push_request(VALUE, 2 * page);
+      for (page = 0; page < 3; page++) begin
+        measure_waiting(second, VALUE, page, held[page], page == 0 ? 4 : 2);
         array.push_request(VALUE, 2 * page + 1);
         array.push_request(KEY, 2 * page);
         array.push_request(KEY, 2 * page + 1);
+      end
+      for (page = 3; page < 6; page++) begin
+        measure_waiting(second, KEY, page, held[page], 2);
+        array.push_request(KEY, 2 * page + 1);
+        array.push_request(VALUE, 2 * page);
+        array.push_request(VALUE, 2 * page + 1);
+      end
+      for (int unsigned index = 2 * page; index < second.tiles; index++) begin
+        array.push_request(VALUE, index);
+        array.push_request(KEY, index);
       end
       finish_job(second);
       fabric.hold_line.delete();
@@ -1033,6 +1068,7 @@ module cooma_kvg_tb;
       bit [1:0]    resp;
       bit          taken;
       bit [31:0]   data;
+      bit [11:0]   alias_offset;
       int unsigned write_ticket;
       int unsigned read_ticket;
       bit [31:0]   old_tokens;
@@ -1061,6 +1097,25 @@ module cooma_kvg_tb;
       check_register(REG_STATUS, 0, "STATUS");
       check_counters();
       check_register(REG_CYCLE_COUNT, 0, "CYCLE_COUNT");
+
+      // each register offset with one more address bit set above it
+      for (bit [11:0] offset = REG_ID; offset <= REG_CYCLE_COUNT; offset += 4)
+        for (int address_bit = 6; address_bit < 12; address_bit++) begin
+          alias_offset = offset | (12'd1 << address_bit);
+          if (alias_offset > REG_CYCLE_COUNT) begin
+            check_read_error(alias_offset);
+            if (register_writable(offset))
+              write_register(alias_offset, ~register_value[offset]);
+          end
+        end
+      check_descriptor_registers();
+
+      // a walking one through every bit of each descriptor register
+      for (bit [11:0] offset = REG_TOKENS; offset <= REG_PAGE_STRIDE; offset += 4)
+        for (int position = 0; position < 32; position++) begin
+          write_register(offset, 32'd1 << position);
+          check_register(offset, register_value[offset], $sformatf("register 0x%03h", offset));
+        end
 
       // field masks, strobes and ignored address bits
       for (bit [11:0] offset = REG_TOKENS; offset <= REG_PAGE_STRIDE; offset += 4)
@@ -1215,6 +1270,7 @@ module cooma_kvg_tb;
       fabric.latency_spread = 0;
       run_error_burst(0, 6);
       run_error_burst(1, 5);
+      run_error_burst(0, 150);
     endtask
 
     // START with extra CONTROL bits, for START and FLUSH in one write.
@@ -1620,10 +1676,39 @@ module cooma_kvg_tb;
                        what, total_refused - base_refused, count));
     endtask
 
+    // The longest job, 65,536 tokens in 2,048 pages, with 150 requests out
+    // of order along the way. Near its end keys run 4 pages ahead and then
+    // values catch up, so that the lead rule is met at its bound where
+    // n(o) / 2 + 4 reaches 2,048.
+    task longest_job();
+      kvg_job target;
+
+      fabric.latency_min    = 24;
+      fabric.latency_spread = 24;
+      target = new_job(65536);
+      load_descriptor(target);
+      start_job(target);
+
+      queue_requests(target, "alternate", 0, 0, 999);
+      for (int unsigned count = 0; count < 150; count++)
+        array.push_request(count % 2, 3000 + count);
+      queue_requests(target, "alternate", 1000, 1000, 4079);
+      for (int unsigned index = 4080; index <= 4088; index++)
+        array.push_request(KEY, index);
+      for (int unsigned index = 4080; index <= 4088; index++)
+        array.push_request(VALUE, index);
+      array.push_request(KEY, 4088);
+      queue_requests(target, "alternate", 4089, 4089);
+
+      wait_for_tiles(150000);
+      finish_job(target);
+      expect_refusals(151, "longest job");
+    endtask
+
     task run_refusals();
       kvg_job target;
 
-      watchdog_cycles       = 14000;
+      watchdog_cycles       = 160000;
       fabric.latency_min    = 10;
       fabric.latency_spread = 10;
       wait_cycles(16);
@@ -1685,6 +1770,8 @@ module cooma_kvg_tb;
       queue_requests(target, "random", 2, 9);
       finish_job(target);
       expect_refusals(2, "third job");
+
+      longest_job();
 
       report_latencies(0);
       $display("zero tiles for refused requests on an idle bus reached lane 0 after %0d to %0d cycles",
@@ -1788,6 +1875,93 @@ module cooma_kvg_tb;
       wait_idle();
     endtask
 
+    function bit [39:0] kind_line(kvg_job target, int kind, int unsigned page, int unsigned line);
+      if (line == 32)
+        return target.line_address(page, kind == KEY ? KEY_SCALE_LINE : VALUE_SCALE_LINE);
+      return target.line_address(page, kind == KEY ? line : 32 + line);
+    endfunction
+
+    // Page 2's lines of each kind come back in one burst of 33 beats while
+    // the two tiles of page 0 drain back to back. Page 1 was resident
+    // before page 0 started, and its scale can be read ahead only in a
+    // cycle that a drain or write of the kind leaves free, which the burst
+    // does not. The first tile of page 1 then reads its own scale.
+    task burst_without_free_cycle();
+      kvg_job      target;
+      int unsigned begin_cycle;
+
+      target = new_job(96);
+      target.snapshot();
+      for (int kind = 0; kind < 2; kind++)
+        for (int unsigned line = 0; line < 33; line++)
+          fabric.hold_line[kind_line(target, kind, 2, line)] = 1;
+      load_descriptor(target);
+      start_job(target);
+
+      begin_cycle = cycle;
+      while (target.reads.size() < target.pages * LINES_PER_PAGE || fabric.outstanding != 66) begin
+        if (cycle - begin_cycle > 4000) begin
+          fail("lines of the burst job not issued");
+          break;
+        end
+        @(cycle_done);
+      end
+      wait_cycles(8);
+
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_idle();
+        for (int unsigned index = 0; index < 3; index++)
+          array.push_request(kind, index);
+        for (int unsigned line = 0; line < 33; line++)
+          fabric.release_line(kind_line(target, kind, 2, line));
+        wait_idle();
+      end
+      queue_requests(target, "alternate", 3, 3);
+      finish_job(target);
+      fabric.hold_line.delete();
+    endtask
+
+    // From page 7 on, each scale line is held until the first tile of the
+    // page before it has reached the bus, for two laps of the ring. The
+    // slot still holds the scale of the page seven earlier, which the
+    // slice must not take once that page is freed.
+    task scale_after_previous_page();
+      kvg_job      target;
+      int unsigned next_release [2];
+      int unsigned begin_cycle;
+      kvg_tile     previous;
+
+      target = new_job(512);
+      target.snapshot();
+      for (int unsigned page = 7; page < target.pages; page++)
+        for (int kind = 0; kind < 2; kind++)
+          fabric.hold_line[kind_line(target, kind, page, 32)] = 1;
+      load_descriptor(target);
+      start_job(target);
+      queue_requests(target, "alternate");
+
+      next_release = '{7, 7};
+      begin_cycle  = cycle;
+      while (next_release[KEY] < target.pages || next_release[VALUE] < target.pages) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          previous = array.last_at_lane_zero[kind];
+          if (next_release[kind] < target.pages && previous != null && previous.job == target
+              && previous.index >= 2 * (next_release[kind] - 1)) begin
+            fabric.release_line(kind_line(target, kind, next_release[kind], 32));
+            next_release[kind]++;
+          end
+        end
+        if (cycle - begin_cycle > 8000) begin
+          fail($sformatf("scale lines still held: key from page %0d, value from page %0d",
+                         next_release[KEY], next_release[VALUE]));
+          break;
+        end
+        @(cycle_done);
+      end
+      finish_job(target);
+      fabric.hold_line.delete();
+    endtask
+
     task run_review();
       kvg_job   target;
       bit [1:0] resp;
@@ -1795,7 +1969,7 @@ module cooma_kvg_tb;
       bit [31:0] status;
       int unsigned status_cycle;
 
-      watchdog_cycles       = 16000;
+      watchdog_cycles       = 24000;
       fabric.latency_min    = 16;
       fabric.latency_spread = 8;
       wait_cycles(16);
@@ -1846,6 +2020,11 @@ module cooma_kvg_tb;
       fabric.scale_last     = 0;
       fabric.pick_random    = 0;
       fabric.latency_spread = 8;
+
+      // late scale lines on reused ring positions, and a scale that no
+      // free cycle lets the slice read ahead
+      scale_after_previous_page();
+      burst_without_free_cycle();
 
       // keys only, from full rings
       target = new_job(320);

@@ -107,6 +107,10 @@ module kvg_tb_array (
   int unsigned transfers;
   int unsigned last_serve_cycle;
 
+  // the last tile of each kind, zero tiles aside, whose row 0 reached
+  // lane 0 of op0
+  kvg_tile     last_at_lane_zero [2];
+
   function automatic void push_request(int kind, int unsigned index, int unsigned gap = 0, int measure = 0);
     request_t request;
     request.kind    = kind;
@@ -274,6 +278,8 @@ module kvg_tb_array (
     int          latency;
 
     tile.lane_zero[slice] = cycle;
+    if (slice == 0 && !tile.error)
+      last_at_lane_zero[tile.kind] = tile;
     if (!tile.error) begin
       page  = tile.index / 2;
       index = 2 * page + tile.kind;
@@ -294,17 +300,22 @@ module kvg_tb_array (
       return;
     end
     case (tile.measure)
-      1: begin
+      1, 5: begin
         latency = cycle - tile.presented;
         if (tile.kind == VALUE) begin
           value_latencies.push_back(latency);
-          value_page_first.push_back(tile.index % 2 == 0);
+          value_page_first.push_back(tile.measure == 1 && tile.index % 2 == 0);
         end else
           key_latencies.push_back(latency);
       end
+
+      // A waiting key tile reaches lane 0 one transpose fill after a value
+      // tile would. Neither reads its own scale when its page's last line
+      // is the scale line, which loads the next-page register directly.
       2: begin
         page  = tile.index / 2;
-        latency = cycle - tile.job.last_return[2 * page + tile.kind] - (WAITING_LATENCY - STAGE_LATENCY);
+        latency = cycle - tile.job.last_return[2 * page + tile.kind] - (WAITING_LATENCY - STAGE_LATENCY)
+                - (tile.kind == KEY ? KEY_FILL : 0);
         stage_latencies.push_back(latency);
       end
       3: zero_latencies.push_back(cycle - tile.presented);

@@ -22,6 +22,7 @@ package kvg_tb_pkg;
 
   localparam int VALUE_LATENCY    = 7;
   localparam int KEY_LATENCY      = 23;
+  localparam int KEY_FILL         = KEY_LATENCY - VALUE_LATENCY;
   localparam int WAITING_LATENCY  = 9;
   localparam int STAGE_LATENCY    = 5;
 
@@ -245,6 +246,9 @@ package kvg_tb_pkg;
     bit [15:0]   rows [SLICES][TILE_ROWS][LANES];
 
     // measurement: the request's first cycle, and what is to be measured
+    // (1 request to lane 0, 2 lane 0 after the page's last line, 3 zero
+    // tile, 4 value lane 0 after a held scale line, 5 request to lane 0
+    // with the page's scale read ahead)
     int unsigned presented;
     int          measure;
     int          lane_zero [SLICES];
