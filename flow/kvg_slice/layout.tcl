@@ -45,6 +45,11 @@ set route_adjustment  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 #  Filler
 # ------------------------------------------------------------------
 
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                  FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so the filler beside a
+# cell must be of its flavour
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

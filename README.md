@@ -50,7 +50,18 @@ figure, with the run and commit that made it.
 | Skew, all core flops and SRAM clock pins | at most 100 ps | not run | -- |
 | Hold buffers | under 10% of cell area | not run | -- |
 | Static IR drop | at most 3% per rail | not run | -- |
-| Mutants, top / slice | 26 of 30 and 14 of 20 caught | 26 and 15 / 27 and 18 | `signoff --only mutants`, 0daab2a / 6d93f1a |
+| Mutants, top / slice | 26 of 30 and 14 of 20 caught | 26 and 15 / 27 and 18 before the survivors' tests; 8 of those 14 survivors caught since | `signoff --only mutants`, 0daab2a / 6d93f1a; bench at the next commits |
+
+Six mutants of the last draws survive the bench, and each is listed
+here with the reason that no test at the pins can catch it:
+
+| Mutant | Why it survives |
+|---|---|
+| location bit of slot 231 stuck at 1 (top draw) | slot 231 would be the scale slot of ring position 7, which does not exist |
+| position compare bit 2 in the written-flag clear (slice draw) | adds a match only for position 7 |
+| destination-table write enable stuck at 1 (top draw) | the extra writes repeat the last entry into its own tag, which is rewritten before its next use |
+| two `current_position` compares in the scale logic | whenever the current register is valid, the target is the position after it, so the compare never decides |
+| the walker's cache-hit turn (top draw) | it moves a hit one cycle later and changes only the replacement choice, which the interface leaves free |
 
 The cell counts are over plan at both levels with the function
 complete; the specification's section on sizes says where the cells go.
