@@ -1,0 +1,78 @@
+=====================================
+Cooma-KVG integration notes
+=====================================
+
+.. sectnum::
+
+Cooma-KVG is placed as one block between the fabric and one systolic
+array, abutting the array on its south edge. These notes give what the
+chip needs to provide and what it can expect. The ports and registers
+are in the interface document, and the floorplan and clocking in the
+specification.
+
+Placement and pins
+==================
+
+The block is a rectangle of about 627 x 153 um, long side south. The
+operand buses, the tile request and the AXI4 read port are on the south
+edge in the array's column order, with column 0 at the west end, as
+listed below. Clocks, resets, AXI4-Lite and scan are on the north edge.
+
+=========================  ===================================================
+South edge, west to east   Ports
+=========================  ===================================================
+under slice 0              ``op0_data[0]`` to ``op0_data[255]``, then
+                           ``op0_valid``, ``op0_ready``, ``op0_first``,
+                           ``op0_kind``, ``op0_error``
+under slice 1              ``op1_*`` in the same order
+centre region              ``tile_req_*``, then the AR channel, then the R
+                           channel with ``m_axi_rdata`` last
+under slices 2 and 3       ``op2_*``, ``op3_*`` in the same order
+=========================  ===================================================
+
+The block uses metal up to M7 for signals and M8 and M9 for power. The
+chip's power bumps reach it on M9.
+
+Clocks
+======
+
+``clk`` runs at 1.06 GHz. ``ctl_clk`` runs at 530 MHz, is divided from
+``clk`` by the chip's clock controller, and enters on its own pin with
+each rising edge on a rising edge of ``clk``. The block times the two
+together and has no synchronizer between them, so the divider must keep
+that phase.
+
+Every port delay of the block is counted from the mean arrival of its
+clock at the block's own port registers. The fabric and the array must
+therefore be clocked with the same insertion delay as those registers,
+which the clock table of the hand-off gives once the clock tree is
+built. The budgets are 470 ps outside the block on the AXI4 read port,
+330 ps on the array edge and 1,040 ps on AXI4-Lite.
+
+Resets
+======
+
+Both resets are active low and synchronous to their clocks at the pin.
+``rst_n`` must be held for at least 4 cycles of ``clk`` and
+``s_axil_aresetn`` for at least 2 cycles of ``ctl_clk``. The fabric must
+be reset with ``rst_n``, because reads outstanding at the reset are
+dropped inside the block. Software can read STATUS.CORE_RESET to see
+when the core domain has left reset.
+
+Scan
+====
+
+The block has 20 scan chains with one shared enable. Chains 0 to 15 run
+through the slices, four each; chains 16 to 18 through the top's core
+flops and chain 19 through its control flops, so no chain crosses
+between clocks. Scan shift is timed at 100 MHz. The SRAMs are disabled
+while ``scan_en`` is high.
+
+Software
+========
+
+A job is written as its token count, block-table base, KV-cache base
+and page stride, and started with CONTROL.START. The array may request
+tiles before the start; they are held until it. Software that changes
+a block-table entry used by an earlier job writes CONTROL.FLUSH before
+the next start.
