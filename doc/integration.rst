@@ -66,7 +66,9 @@ The block has 20 scan chains with one shared enable. Chains 0 to 15 run
 through the slices, four each; chains 16 to 18 through the top's core
 flops and chain 19 through its control flops, so no chain crosses
 between clocks. Scan shift is timed at 100 MHz. The SRAMs are disabled
-while ``scan_en`` is high.
+while ``scan_en`` is high. In the placed design every flop is already
+a scan flop, but the chains are stitched only in the layout flow's next
+pass, so until then ``scan_out`` is tied low.
 
 Software
 ========
