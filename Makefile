@@ -209,11 +209,12 @@ $(TOP)/synth.v: $(call sum,$(RTL) $(SYNTH_FLOW) flow/cooma_kvg/setup.tcl) \
                 $(SETTINGS)/cooma_kvg.synth | $(KIT_LIBS)
 	$(call yosys_stage,cooma_kvg)
 
-$(TOP)/floorplan.odb: $(call sum,$(TOP)/synth.v $(SLICE)/kvg_slice.lef $(FLOORPLAN_FLOW) $(TOP_SDC) \
+# The top is placed around the abstract and timing views of the routed slice
+$(TOP)/floorplan.odb: $(call sum,$(TOP)/synth.v $(SLICE)/views/kvg_slice.lef $(FLOORPLAN_FLOW) $(TOP_SDC) \
                         flow/cooma_kvg/setup.tcl flow/cooma_kvg/floorplan.tcl flow/cooma_kvg/eco.tcl)
 	$(call openroad_stage,cooma_kvg,flow/cooma_kvg/floorplan.tcl,floorplan)
 
-$(TOP)/placed.odb: $(call sum,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(PLACE_FLOW) $(TOP_SDC) \
+$(TOP)/placed.odb: $(call sum,$(TOP)/floorplan.odb $(SLICE_HANDOFF) $(PLACE_FLOW) $(TOP_SDC) \
                      flow/cooma_kvg/setup.tcl flow/cooma_kvg/clock.tcl)
 	$(call openroad_stage,cooma_kvg,flow/lib/place.tcl,place)
 

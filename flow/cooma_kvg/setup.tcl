@@ -19,11 +19,12 @@ set scan_enable scan_en
 #  Hardened slice
 # ------------------------------------------------------------------
 
-# the slice's views sit beside this level's own build folder
+# the slice's views sit beside this level's own build folder, and are
+# written from its routed database
 set slice_dir           [file join [file dirname $::env(OUT_DIR)] kvg_slice]
-set block_lef           $slice_dir/kvg_slice.lef
-set block_liberty(slow) $slice_dir/kvg_slice_slow.lib
-set block_liberty(fast) $slice_dir/kvg_slice_fast.lib
+set block_lef           $slice_dir/views/kvg_slice.lef
+set block_liberty(slow) $slice_dir/views/kvg_slice_slow.lib
+set block_liberty(fast) $slice_dir/views/kvg_slice_fast.lib
 set slices              {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # ------------------------------------------------------------------

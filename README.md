@@ -50,10 +50,13 @@ figure, with the run and commit that made it.
 | Skew, all core flops and SRAM clock pins | at most 100 ps | not run | -- |
 | Hold buffers | under 10% of cell area | not run | -- |
 | Static IR drop | at most 3% per rail | not run | -- |
-| Mutants, top / slice | 26 of 30 and 14 of 20 caught | 26 and 15 / 27 and 18 before the survivors' tests; 8 of those 14 survivors caught since | `signoff --only mutants`, 0daab2a / 6d93f1a; bench at the next commits |
+| Mutants, top / slice | 26 of 30 and 14 of 20 caught | top 30 and 18, slice 28 and 20 | CI run of f2d33a0 |
 
-Six mutants of the last draws survive the bench, and each is listed
-here with the reason that no test at the pins can catch it:
+Mutants that survived a draw of the bench are listed below with the
+reason that no test at the pins can catch them; the CI run of f2d33a0 left
+four of them (top: the destination-table write enable and one
+``current_position`` compare; slice: the position compare and the other
+``current_position`` compare).
 
 | Mutant | Why it survives |
 |---|---|
