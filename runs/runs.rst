@@ -9,8 +9,9 @@ Runs of the flow
 
 Each run of the flow that decided something is listed below. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of
-setup uncertainty, on ideal clocks at zero latency, because no clock
-tree is built before routing. Hold, overflow and DRC columns read "not
+setup uncertainty; placed runs use ideal clocks at zero latency, and
+R1 the built tree with extracted parasitics, with hold at the fast
+corner (FF). Hold, overflow and DRC columns read "not
 run" until a run reaches the stage that measures them. Area is the
 placed design area (standard cells, taps and macros).
 
@@ -24,6 +25,7 @@ P2    cooma_kvg   placed     +16.7     0         not run   not run   not run    
 D1    cooma_kvg   synthesis  --        --        --        --        --         --          prefetch-depth.rst
 P3    kvg_slice   placed     +40.2     0         not run   not run   not run    10,128      placement.rst
 P3    cooma_kvg   placed     +36.4     0         not run   not run   not run    82,860      placement.rst
+R1    kvg_slice   routed     -0.4      -0.4      +2.1 FF   0         0          10,677      slice-route.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros of 138.78 um square.
