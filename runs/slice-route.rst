@@ -8,8 +8,10 @@ Run
 ===
 
 Run R1 took the slice from placement through scan stitching, clock
-tree, repair, routing, fill and GDS with the flow committed after it
-(``make BUILD=build/full_route gds-slice views-slice``, four threads).
+tree, repair, routing, fill and GDS (``make BUILD=build/full_route
+gds-slice views-slice``, four threads). The layout scripts were
+committed only after the run, and some of them were still being changed
+for the top while it ran.
 Its RTL was the slice as it stood between commits 0daab2a and 9dea257,
 before the location-bit timing change was complete, so its figures
 stand for the flow, not for the current RTL. Detailed routing took 51
