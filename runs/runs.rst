@@ -26,6 +26,7 @@ D1    cooma_kvg   synthesis  --        --        --        --        --         
 P3    kvg_slice   placed     +40.2     0         not run   not run   not run    10,128      placement.rst
 P3    cooma_kvg   placed     +36.4     0         not run   not run   not run    82,860      placement.rst
 R1    kvg_slice   routed     -0.4      -0.4      +2.1 FF   0         0          10,677      slice-route.rst
+R2    kvg_slice   routed     -11.0     -77.0     -7.6 FF   0         0          10,708      slice-route.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros of 138.78 um square.

@@ -73,3 +73,31 @@ Open after this run
   floorplan check holds only the placed database to 54%.
 * The run was not repeated on the current RTL before this record, and
   the sign-off command has not read its GDS.
+
+Second routed slice
+===================
+
+Run R2 repeated R1 on the RTL of commit 9dea257, the current slice, in
+``build/full_route2`` with the layout scripts as committed after R1.
+The router again ended with 0 violations.
+
+======================  ==========  ==========  ==========  ==========
+Stage                   Setup SS    Hold SS     Setup FF    Hold FF
+======================  ==========  ==========  ==========  ==========
+clock tree built        -176.7      -64.0       +282.7      -53.2
+after repair            +6.3        +16.9       +256.2      +5.7
+global route, before    -249.8      -122.0      +106.3      -149.5
+repair
+global route, after     -20.8       +17.8       +225.1      -2.2
+repair
+final, extracted        -11.0       +11.9       +219.6      -7.6
+======================  ==========  ==========  ==========  ==========
+
+The worst final setup path is inside the transpose array
+(``u_transpose.across_reg`` to ``u_transpose.array_row[346]_reg``), the
+same place as the worst placed path of P3, and fast-corner hold misses
+by 7.6 ps (TNS -35 ps). The register sinks now spread from 264.5 to
+431.7 ps, 167 ps, and two SRAM clock pins sit 40 ps later than the
+others; the typical clock-pin slew reaches 113.5 ps on 4 pins. The
+large miss at global route before repair and the late sinks were not
+diagnosed before this record. Area is 10,708 um2, 57% of the core.
