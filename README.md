@@ -22,9 +22,12 @@ buffers along the south edge.
 The design is **not signed off**. The RTL of both levels is complete at
 full size and passes its bench, both levels are placed on the planned
 floorplan and meet the slow corner at placement with ideal clocks, and
-the early sign-off passes at both levels. One run (R1) has taken the
-slice on a slightly older RTL through clock tree, routing and GDS, with
-no router or antenna violations and setup 0.4 ps short at SS. The top
+the early sign-off passes at both levels. Two runs have taken the slice
+through scan stitching, clock tree, routing and GDS with no overflow
+and no router violations: R1 on a slightly older RTL, 0.4 ps short of
+setup at SS, and R2 on the current RTL, 11.0 ps short of setup at SS
+and 7.6 ps of hold at FF, with a clock spread of 167 ps still to be
+diagnosed. The top
 has not been routed, and the full `signoff run`, flat timing and the
 project's own layout checks have not been run, so every layout target
 below is open. The RTL is not frozen.
@@ -47,11 +50,11 @@ figure, with the run and commit that made it.
 | Top channels | at most 10 um | 9.72 um widest | P3, 9dea257 |
 | Setup at SS, placed, ideal clocks | slack at least 0 | slice +40.2 ps, top +36.4 ps | P3, 9dea257 |
 | Vt mix, SLVT share | at most 25% | slice 7.2%, top 3.2% (placed) | P3, 9dea257 |
-| Setup and hold, flat, both modes and corners | slack at least 0 | not run; slice alone in R1: setup -0.4 ps SS, hold +2.1 ps FF | R1, RTL between 0daab2a and 9dea257 |
-| Insertion delay, core / control | at most 595 / 420 ps | not run at the top; 277 ps mean inside the slice | R1 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | not run at the top; 75 ps inside the slice | R1 |
-| Clock-pin slew at typical | at most 60 ps | 89.6 ps on 4 slice pins | R1 |
-| Hold buffers | under 10% of cell area | not measured as a share; 1,686 inserted in the slice | R1 |
+| Setup and hold, flat, both modes and corners | slack at least 0 | not run; slice alone: setup -11.0 ps SS, hold -7.6 ps FF | R2, 9dea257 |
+| Insertion delay, core / control | at most 595 / 420 ps | not run at the top; 286.6 ps mean inside the slice | R2, 9dea257 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | not run at the top; 167 ps inside the slice | R2, 9dea257 |
+| Clock-pin slew at typical | at most 60 ps | 113.5 ps on 4 slice pins | R2, 9dea257 |
+| Hold buffers | under 10% of cell area | not measured as a share; 1,224 inserted at global route of the slice | R2, 9dea257 |
 | Static IR drop | at most 3% per rail | not run | -- |
 | Mutants, top / slice | 26 of 30 and 14 of 20 caught | top 30 and 18, slice 28 and 20 | CI run of f2d33a0 |
 
