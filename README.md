@@ -102,6 +102,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the installed
 |---|---|
 | `make place-slice` | slice synthesis, floorplan and placement in `build/kvg_slice/` |
 | `make abstract-slice` | the placed slice's LEF and Liberty views |
+| `make gds-slice views-slice` | the slice on through scan stitching, clock tree, routing, GDS and its hand-off views |
 | `make place-top` | top synthesis, floorplan and placement in `build/cooma_kvg/` |
 | `make ci-flow` | the slice through placement with the constraint, macro and supply checks |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
