@@ -72,6 +72,10 @@ four of them (top: the destination-table write enable and one
 | two `current_position` compares in the scale logic | whenever the current register is valid, the target is the position after it, so the compare never decides |
 | the walker's cache-hit turn (top draw) | it moves a hit one cycle later and changes only the replacement choice, which the interface leaves free |
 
+The review case on the AXI4 output path (S6 in the design review) stays
+open: the port budgets count from the mean clock arrival at the port
+registers, and only flat timing of the routed top can show the path.
+
 The cell counts are over plan at both levels with the function
 complete; the specification's section on sizes says where the cells go.
 The runs are recorded in `runs/`.
