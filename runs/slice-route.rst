@@ -12,9 +12,8 @@ tree, repair, routing, fill and GDS (``make BUILD=build/full_route
 gds-slice views-slice``, four threads). The layout scripts were
 committed only after the run, and some of them were still being changed
 for the top while it ran.
-Its RTL was the slice as it stood between commits 0daab2a and 9dea257,
-before the location-bit timing change was complete, so its figures
-stand for the flow, not for the current RTL. Detailed routing took 51
+Its RTL was that of commit 2ee2005, before the location-bit timing
+change, so its figures stand for the flow, not for the current RTL. Detailed routing took 51
 minutes.
 
 Stages
@@ -101,3 +100,59 @@ by 7.6 ps (TNS -35 ps). The register sinks now spread from 264.5 to
 others; the typical clock-pin slew reaches 113.5 ps on 4 pins. The
 large miss at global route before repair and the late sinks were not
 diagnosed before this record. Area is 10,708 um2, 57% of the core.
+
+Sign-off on the routed slices
+=============================
+
+Timing, layout, decks and equivalence of ``signoff run`` were run on
+both routed slices from scratch copies of the configuration, with
+their own output folders. Placement, grid, LVS, equivalence (with
+``scan_en`` held at 0), macros, parasitics, corners, constrained,
+exceptions, SDC, routing, power and DRC (0 markers on 40 of 196
+windows) passed on both. The checks that failed are below.
+
+=====================  ===========================  ===============================
+Check                  R1                           R2
+=====================  ===========================  ===============================
+slack                  setup -0.44 ps at a clock    16 setup endpoints, worst
+                       gate enable; hold -0.77 ps   -11.0 ps; 12 hold endpoints on
+                       on ``scan_in[3]``            SRAM ``wd_in`` at FF
+clocks                 slew 89.6 ps (limit 60)      slew 113.5 ps; port skew
+                                                    54.4 ps (limit 47.15)
+electrical             passed                       data slew on 39 pins, up to
+                                                    341 ps (limit 320)
+ir                     0.518% (limit 0.5%)          passed, 0.495%
+=====================  ===========================  ===============================
+
+The sign-off's clock figures are a mean insertion of 256 ps (R1) and
+265 ps (R2) and skew of 72.7 ps and 155.5 ps. Hold buffers are 2.5% and
+3.7% of cell area.
+
+The late clock branches have one cause in both runs. The four clock
+gates of the key stream sit in the SRAM pin channel at about (87, 100)
+um, and their gated branches cross the block of SRAMs, so the routed
+latency of those leaves reaches 390 to 430 ps against about 270 ps
+estimated; one such leaf carries 5 sinks about 40 um from its buffer.
+Splitting clock wires over 25 um made skew worse (292 ps), and balancing
+around the SRAMs gave 65 pins over the slew limit, so both were dropped.
+The fix is in placement: keep the scale registers beside their gates, or
+drive them from a stronger gate. The data slew misses of R2 come from a
+placement buffer at (51, 98) um driving 48 loads across the SRAMs.
+
+Top after the tree
+==================
+
+The top was placed, stitched and given its clock tree with R1's slice
+views: chains 16 to 18 hold 2,090, 2,090 and 2,091 core flops (the odd
+one with an inverter) and chain 19 holds 208 control flops. The slice
+clock ports arrive at 196 to 215 ps and the top's own flops at 482 to
+545 ps, mean 515 ps, far above the planned 400 ps. Padding ``ctl_clk``
+to the core's mean would take it to 521 ps, over its own 420 ps limit,
+so the padding now stops at 420 ps. Global route overflowed by 5 tracks
+in the south channel under slice 2, beside the east end of
+``m_axi_rdata``, where top logic was placed in the 5 um channel; with
+a smaller layer adjustment it had no overflow, but the incremental
+route after hold repair made no progress in 45 minutes and was
+stopped. The top has no routed database. The next step is a placement
+blockage over the south channel that leaves room only for the port
+buffers, and a shorter core tree at the top.

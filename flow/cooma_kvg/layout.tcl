@@ -24,8 +24,9 @@ set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_input     BUFx12f_ASAP7_75t_SL
 
 # The control tree shares no buffer with the core tree, and is padded
-# at its root to the core registers' mean insertion delay
-set clock_followers {ctl_clk clk}
+# at its root toward the core registers' mean insertion delay, up to
+# its own limit of 420 ps
+set clock_followers {ctl_clk {clk 420}}
 set clock_padding   BUFx4_ASAP7_75t_SL
 
 # Transition limit at the clock pins, read at the typical corner
@@ -37,7 +38,6 @@ set clock_slew_limit 60
 
 set setup_margin  10
 set hold_margin   6
-set hold_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------
 #  Routing

@@ -31,9 +31,10 @@ set clock_slew_limit 60
 #  Timing repair
 # ------------------------------------------------------------------
 
+# Hold is repaired 6 ps past zero to leave room for the top's clock
+# and parasitics, which the slice alone does not see
 set setup_margin  10
 set hold_margin   6
-set hold_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------
 #  Routing

@@ -180,17 +180,19 @@ proc mean_register_latency {clock} {
 }
 
 # Buffers are added after a follower's input buffer while that brings
-# its registers nearer the leader's mean insertion delay
+# its registers nearer the leader's mean insertion delay, but never past
+# the follower's own limit
 if {[info exists clock_followers]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  dict for {follower leader} $clock_followers {
-    set target [mean_register_latency $leader]
+  dict for {follower lead} $clock_followers {
+    lassign $lead leader ceiling
+    set target [expr {min([mean_register_latency $leader], $ceiling)}]
     set before [mean_register_latency $follower]
     set now    $before
     set step   0.0
     set added  0
-    while {$target - $now > $step / 2 && $added < 40} {
+    while {$target - $now > $step / 2 && $now + $step <= $ceiling && $added < 40} {
       foreach iterm [[[$block findBTerm $follower] getNet] getITerms] {
         set root [[[$iterm getInst] findITerm Y] getNet]
       }
@@ -229,11 +231,7 @@ report_cts -out_file $out/reports/cts_tree.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
-
-# Hold buffers are the kit's delay cells, which the synthesis bars
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

@@ -45,9 +45,7 @@ report_slacks grt_routed $out/reports/grt_routed_slack.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $out/reports/grt_congestion_repaired.rpt
