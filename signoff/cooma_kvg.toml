@@ -12,6 +12,9 @@ patience = 4
 # coincide with every second edge of clk
 related_clocks = [["clk", "ctl_clk"]]
 
+[vars]
+slice_views = "build/kvg_slice/views"
+
 [files]
 synth = "build/cooma_kvg/synth.v"
 odb   = "build/cooma_kvg/final.odb"
@@ -44,11 +47,13 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # the hardened slice, placed four times; its views come from the
-# slice's own build
+# slice's own routed build, or for an early run from its placed one
+# (-D slice_views=build/kvg_slice)
 [[macro]]
 name  = "kvg_slice"
-lef   = "build/kvg_slice/kvg_slice.lef"
-lib   = { slow = "build/kvg_slice/kvg_slice_slow.lib", typical = "build/kvg_slice/kvg_slice_typical.lib", fast = "build/kvg_slice/kvg_slice_fast.lib" }
+lef   = "$slice_views/kvg_slice.lef"
+gds   = "build/kvg_slice/final.gds"
+lib   = { slow = "$slice_views/kvg_slice_slow.lib", typical = "$slice_views/kvg_slice_typical.lib", fast = "$slice_views/kvg_slice_fast.lib" }
 
 # ------------------------------------------------------------------
 #  Scan
@@ -59,3 +64,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ------------------------------------------------------------------
+#  Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "kvg_walker"
+text   = ["default: begin"]
+reason = "state_q is reset to IDLE and every arm assigns one of the ten walk_state_t codes, so codes 10 to 15 are never held"

@@ -1305,7 +1305,7 @@ module cooma_kvg_tb;
       kvg_job      target;
       int unsigned rows_before [SLICES];
 
-      watchdog_cycles       = 12000;
+      watchdog_cycles       = 16000;
       fabric.latency_min    = 20;
       fabric.latency_spread = 20;
       array.ready_percent[0] = 55;
@@ -1336,6 +1336,44 @@ module cooma_kvg_tb;
       array.ready_percent[0] = 50;
       array.stall_burst[0]   = 20;
       queue_requests(target, "alternate", 0, 1);
+      finish_job(target);
+
+      read_stall_at_table_line();
+    endtask
+
+    // m_axi_arready is held low from the first page line of a 20-page job
+    // for 800 cycles, nearly twice the time that the walker takes to queue
+    // the 16 pages of its first block-table line. The read of the second
+    // line then waits behind the stalled channel, and once the stall ends
+    // it must pass the page lines that the issuer still holds. Up to 3
+    // reads that had already left the issuer may go first.
+    task read_stall_at_table_line();
+      kvg_job      target;
+      int unsigned reads_before;
+      int unsigned begin_cycle;
+
+      array.ready_percent[0] = 100;
+      array.stall_burst[0]   = 0;
+      target = new_job(640);
+      load_descriptor(target);
+      start_job(target);
+      while (target.reads.size() == 0)
+        @(cycle_done);
+      fabric.arready_percent = 0;
+      wait_cycles(800);
+
+      fabric.arready_percent = 100;
+      reads_before = fabric.ar_transfers;
+      begin_cycle  = cycle;
+      while (!target.block_line_read[1] && cycle - begin_cycle < 200)
+        @(cycle_done);
+      if (!target.block_line_read[1])
+        fail("block-table line 1 not read within 200 cycles of the stall's end");
+      else if (fabric.ar_transfers - reads_before > 4)
+        fail($sformatf("%0d page lines were read before block-table line 1 after the stall, expected at most 3",
+                       fabric.ar_transfers - reads_before - 1));
+
+      queue_requests(target, "alternate");
       finish_job(target);
     endtask
 
