@@ -2,7 +2,7 @@
 #  Makefile    Cooma-KVG flow from RTL to GDS
 # ------------------------------------------------------------------
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -22,7 +22,7 @@ KLAYOUT  := klayout -zz -r
 .DELETE_ON_ERROR:
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice \
         stitch-slice cts-slice grt-slice route-slice views-slice gds-slice \
-        synth-top floorplan-top place-top stitch-top cts-top grt-top route-top gds-top \
+        synth-top floorplan-top place-top stitch-top cts-top grt-top route-top views-top gds-top \
         ci-flow model FORCE
 
 # ------------------------------------------------------------------
@@ -71,6 +71,7 @@ CTS_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
 GRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
                   flow/lib/global_route.tcl
 DRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/detail_route.tcl
+ECO_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/eco_route.tcl
 FINISH_FLOW    := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/finish.tcl
 VIEWS_FLOW     := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/views.tcl
 
@@ -82,10 +83,11 @@ SLICE_VIEWS  := $(SLICE)/kvg_slice.lef $(SLICE)/kvg_slice_slow.lib $(SLICE)/kvg_
 SLICE_LAYOUT := flow/kvg_slice/setup.tcl flow/kvg_slice/layout.tcl
 SLICE_FINAL  := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef \
                 $(SLICE)/final.v $(SLICE)/final.sdc
-SLICE_HANDOFF := $(addprefix $(SLICE)/views/kvg_slice,.lef _slow.lib _fast.lib .v .spef .sdc)
+SLICE_HANDOFF := $(addprefix $(SLICE)/views/kvg_slice,.lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
 
 TOP_LAYOUT := flow/cooma_kvg/setup.tcl flow/cooma_kvg/layout.tcl
 TOP_FINAL  := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v $(TOP)/final.sdc
+TOP_HANDOFF := $(addprefix $(TOP)/views/cooma_kvg,.lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
 
 # ------------------------------------------------------------------
 #  Kit layout for streaming
@@ -175,11 +177,14 @@ $(SLICE)/grouted.odb: $(call sum,$(SLICE)/cts.odb $(GRT_FLOW) $(SLICE_SDC) $(SLI
 $(SLICE)/routed.odb: $(call sum,$(SLICE)/grouted.odb $(DRT_FLOW) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/detail_route.tcl,detail_route)
 
-$(SLICE_FINAL) &: $(call sum,$(SLICE)/routed.odb $(FINISH_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
+# The last misses are repaired on extracted parasitics and routed again
+$(SLICE)/eco.odb: $(call sum,$(SLICE)/routed.odb $(ECO_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
+	$(call openroad_stage,kvg_slice,flow/lib/eco_route.tcl,eco_route)
+
+$(SLICE_FINAL) &: $(call sum,$(SLICE)/eco.odb $(FINISH_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/finish.tcl,finish)
 
-# Liberty views are written one corner a session, and the typical
-# session only measures the clock
+# Liberty views are written one corner a session
 $(SLICE_HANDOFF) &: $(call sum,$(SLICE_FINAL) $(VIEWS_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/views.tcl,views_slow,CORNERS=slow)
 	$(call openroad_stage,kvg_slice,flow/lib/views.tcl,views_fast,CORNERS=fast)
@@ -229,6 +234,7 @@ stitch-top: $(TOP)/stitched.odb
 cts-top:    $(TOP)/cts.odb
 grt-top:    $(TOP)/grouted.odb
 route-top:  $(TOP_FINAL)
+views-top:  $(TOP_HANDOFF)
 gds-top:    $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/stitched.odb: $(call sum,$(TOP)/placed.odb $(STITCH_FLOW) $(TOP_LAYOUT))
@@ -244,8 +250,20 @@ $(TOP)/grouted.odb: $(call sum,$(TOP)/cts.odb $(GRT_FLOW) $(TOP_SDC) $(TOP_LAYOU
 $(TOP)/routed.odb: $(call sum,$(TOP)/grouted.odb $(DRT_FLOW) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/detail_route.tcl,detail_route)
 
-$(TOP_FINAL) &: $(call sum,$(TOP)/routed.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
+# The last misses are repaired on extracted parasitics and routed again
+$(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/eco_route.tcl,eco_route)
+
+$(TOP_FINAL) &: $(call sum,$(TOP)/eco.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/finish.tcl,finish)
+
+$(TOP_HANDOFF) &: $(call sum,$(TOP_FINAL) $(VIEWS_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
+	$(call openroad_stage,cooma_kvg,flow/lib/views.tcl,views_slow,CORNERS=slow)
+	$(call openroad_stage,cooma_kvg,flow/lib/views.tcl,views_fast,CORNERS=fast)
+	$(call openroad_stage,cooma_kvg,flow/lib/views.tcl,views_typical,CORNERS=typical)
+	cp $(TOP)/final.v    $(TOP)/views/cooma_kvg.v
+	cp $(TOP)/final.spef $(TOP)/views/cooma_kvg.spef
+	cp $(TOP)/final.sdc  $(TOP)/views/cooma_kvg.sdc
 
 # The slices come from their own GDS, which replaces their abstracts
 $(TOP)/final.gds: $(call sum,$(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/kvg_slice.lef \
@@ -282,3 +300,69 @@ FORCE:
 .PHONY: check-floorplan
 check-floorplan: $(SLICE)/placed.odb
 	$(call openroad_stage,kvg_slice,flow/lib/check_floorplan.tcl,check_floorplan)
+
+# ------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+
+# Every level is built to GDS first. The sign-off command and each of
+# the project's own checks then run even when an earlier one fails, and
+# the target fails if any of them did.
+.PHONY: signoff own-checks
+signoff: gds-slice views-slice gds-top views-top
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/failed
+	-$(MAKE) --no-print-directory signoff-level LEVEL=kvg_slice || touch $(CHECKS)/failed
+	-$(MAKE) --no-print-directory signoff-level LEVEL=cooma_kvg || touch $(CHECKS)/failed
+	-$(MAKE) --no-print-directory -k own-checks || touch $(CHECKS)/failed
+	@cat $(CHECKS)/*.verdict
+	@test ! -e $(CHECKS)/failed
+
+# Only SIGNOFF PASS passes here; OPEN with pending rows is still a miss
+.PHONY: signoff-level
+signoff-level:
+	@mkdir -p $(CHECKS)
+	signoff run signoff/$(LEVEL).toml -j $(NUM_THREADS) > $(CHECKS)/signoff_$(LEVEL).log 2>&1; \
+	  tail -1 $(CHECKS)/signoff_$(LEVEL).log > $(CHECKS)/signoff_$(LEVEL).verdict; \
+	  grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_$(LEVEL).log
+
+OWN_CHECKS := layout-kvg_slice layout-cooma_kvg scan-kvg_slice scan-cooma_kvg \
+              x-rtl x-netlist
+.PHONY: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+# $(call own_check,name,command) runs one check and writes its verdict
+define own_check
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "pass  $(1)"; else echo "FAIL  $(1) (exit $$status, $(CHECKS)/$(1).log)"; fi \
+	  > $(CHECKS)/$(1).verdict; cat $(CHECKS)/$(1).verdict; exit $$status
+endef
+
+layout-kvg_slice:
+	$(call own_check,layout_kvg_slice,DESIGN=kvg_slice DB=$(SLICE)/final.odb \
+	  REPORT=$(CHECKS)/layout_kvg_slice.txt $(OPENROAD) checks/layout_targets.tcl)
+
+layout-cooma_kvg:
+	$(call own_check,layout_cooma_kvg,DESIGN=cooma_kvg DB=$(TOP)/final.odb \
+	  REPORT=$(CHECKS)/layout_cooma_kvg.txt $(OPENROAD) checks/layout_targets.tcl)
+
+# Scan shift through every chain of each level's final netlist
+scan-kvg_slice:
+	$(call own_check,scan_kvg_slice,SLICE_DIR=$(SLICE) OUT_DIR=$(CHECKS)/scan_kvg_slice \
+	  checks/scan_shift/run kvg_slice)
+
+scan-cooma_kvg:
+	$(call own_check,scan_cooma_kvg,SLICE_DIR=$(SLICE) TOP_DIR=$(TOP) OUT_DIR=$(CHECKS)/scan_cooma_kvg \
+	  checks/scan_shift/run cooma_kvg)
+
+# No control output unknown after reset, on the RTL and on the netlists
+x-rtl:
+	$(call own_check,x_rtl,OUT_DIR=$(CHECKS)/x_rtl checks/x_after_reset/run rtl)
+
+x-netlist:
+	$(call own_check,x_netlist,SLICE_NETLIST=$(SLICE)/final.v TOP_NETLIST=$(TOP)/final.v \
+	  OUT_DIR=$(CHECKS)/x_netlist \
+	  checks/x_after_reset/run netlist)

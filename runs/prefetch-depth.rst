@@ -10,7 +10,7 @@ Choice
 The requirements plan the top at 16,000 cells of its own and accept a
 prefetch queue of 16 to 48 entries, chosen at the first synthesis to
 come nearest that size. Run D1 synthesised the top with the project's
-flow (``make BUILD=build/lead/dN synth-top PARAMETERS=PREFETCH_DEPTH=N``)
+flow (``make BUILD=build/depth_N synth-top PARAMETERS=PREFETCH_DEPTH=N``)
 on one RTL snapshot.
 
 =================  ============  ==================

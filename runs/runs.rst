@@ -31,6 +31,6 @@ R2    kvg_slice   routed     -11.0     -77.0     -7.6 FF   0         0          
 
 The top's area includes the four slices as macros of 138.78 um square.
 P1 and P2 ran on the RTL as it stood before the first commit of the
-RTL; P3 ran on commit 9dea257, with ``make BUILD=build/lead/rel
+RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
 minutes 42 seconds on four threads.

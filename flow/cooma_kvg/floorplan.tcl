@@ -67,6 +67,20 @@ foreach name $slices x $slice_x {
 }
 
 # ------------------------------------------------------------------
+#  South channel
+# ------------------------------------------------------------------
+
+# The return bus's input stage crowded out of the centre region into
+# the south channel beside it, and the horizontal wires back to its
+# pins overflowed there. Global placement keeps logic out of the
+# channel under the slices, and the legalizer still puts the operand
+# port buffers there, since the blockages are soft.
+set block [ord::get_db_block]
+foreach {x0 x1} [list 0 $centre_x0 $centre_x1 $die_width] {
+  create_blockage -region [list $x0 0 $x1 $slice_y] -soft
+}
+
+# ------------------------------------------------------------------
 #  Centre SRAMs
 # ------------------------------------------------------------------
 

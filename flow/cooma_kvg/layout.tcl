@@ -22,11 +22,31 @@ set sram_clock_pins {fakeram_256x64 clk fakeregfile_128x64 {wclk rclk}}
 set clock_root      BUFx16f_ASAP7_75t_SL
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_input     BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+
+# The slice's gate moves and narrow clusters answer its SRAM block, so
+# the top keeps the tree builder's own clustering and its gates stay
+# where placed
+set move_clock_gates 0
 
 # The control tree shares no buffer with the core tree, and is padded
 # at its root toward the core registers' mean insertion delay, up to
 # its own limit of 420 ps
 set clock_followers {ctl_clk {clk 420}}
+
+# Mean clock arrival at the slice's registers from its clock port, read
+# from the routed slice's own clock report at the slow corner
+set block_clock_pin clk
+set report [open $slice_dir/reports/views_clock_slow.rpt]
+foreach line [split [read $report] \n] {
+  if {[lindex $line 0] eq "register"} {
+    set block_insertion [lindex $line 3]
+  }
+}
+close $report
+if {![info exists block_insertion]} {
+  error "layout: no register line in $slice_dir/reports/views_clock_slow.rpt"
+}
 set clock_padding   BUFx4_ASAP7_75t_SL
 
 # Transition limit at the clock pins, read at the typical corner
@@ -39,13 +59,22 @@ set clock_slew_limit 60
 set setup_margin  10
 set hold_margin   6
 
+# On the routed database the repair reads extracted parasitics. Hold
+# keeps 8 ps past zero because flat timing reads a block's hold 4 to
+# 6 ps worse than the block alone, and slews keep 10% below the limit.
+set eco_hold_margin  8
+set eco_slew_margin  10
+
 # ------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------
 
 # At 0.25 the south channel under slice 2, beside the east end of the
-# AXI4 read pins, overflowed by one track in five places on M2, M4 and M6
-set route_adjustment  {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# AXI4 read pins, overflowed by one track in five places on M2, M4 and
+# M6. At 0.15, with the channel kept free of logic, it still overflowed
+# by one track in two places there on M4, M6 and M7, at 20% usage over
+# the whole die.
+set route_adjustment  {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # ------------------------------------------------------------------
 #  Filler

@@ -25,6 +25,7 @@ set slice_dir           [file join [file dirname $::env(OUT_DIR)] kvg_slice]
 set block_lef           $slice_dir/views/kvg_slice.lef
 set block_liberty(slow) $slice_dir/views/kvg_slice_slow.lib
 set block_liberty(fast) $slice_dir/views/kvg_slice_fast.lib
+set block_liberty(typical) $slice_dir/views/kvg_slice_typical.lib
 set slices              {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # ------------------------------------------------------------------

@@ -41,10 +41,11 @@ set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $units / $units}]
 set cell_area  [placed_area cells]
 set macro_area [placed_area macros]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set routed_area [expr {$cell_area * $layout_growth}]
+set side [expr {sqrt(($routed_area + $macro_area) / $utilization)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {($side / $row_height) * ($side / 25.0 + 2)}]
-  set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $utilization)}]
+  set side [expr {sqrt(($routed_area + $macro_area + $taps * $tap_area) / $utilization)}]
 }
 
 # At least 10 um of rows must stay on each side of the bank array

@@ -23,6 +23,12 @@ set sram_clock_pins {fakeram_256x64 clk}
 set clock_root      BUFx16f_ASAP7_75t_SL
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_input     BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+
+# Leaf clusters stay narrower than an SRAM pair, 43 um from one pin
+# channel to the next
+set clock_cluster_diameter 20
+set move_clock_gates       1
 
 # Transition limit at the clock pins, read at the typical corner
 set clock_slew_limit 60
@@ -35,6 +41,12 @@ set clock_slew_limit 60
 # and parasitics, which the slice alone does not see
 set setup_margin  10
 set hold_margin   6
+
+# On the routed database the repair reads extracted parasitics. Hold
+# keeps 8 ps past zero because flat timing reads a block's hold 4 to
+# 6 ps worse than the block alone, and slews keep 10% below the limit.
+set eco_hold_margin  8
+set eco_slew_margin  10
 
 # ------------------------------------------------------------------
 #  Routing

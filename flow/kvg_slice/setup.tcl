@@ -20,6 +20,11 @@ set scan_enable scan_en
 # ------------------------------------------------------------------
 
 set utilization   0.54
+
+# The clock tree, hold buffers and repair grow the synthesized cells by
+# about 15% (4,347 to 4,991 um2 in the second routed run), so the core
+# is sized for the routed cells
+set layout_growth 1.20
 set core_margin   1.08
 set bank_channel  10.0
 set north_strip   5.4

@@ -43,15 +43,57 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
 # ------------------------------------------------------------------
+#  Clock gates beside their registers
+# ------------------------------------------------------------------
+
+# In the slice, placement leaves a gate beside the logic of its enable,
+# up to 100 um from its registers, and the gated branch then crosses
+# the SRAM block late. There each gate moves to the middle of its
+# registers, and the enable net is repaired with the rest.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved {}
+foreach inst [expr {$move_clock_gates ? [$block getInsts] : {}}] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  lappend moved [format "%-60s %4d sinks %6.1f um" [$inst getName] [llength $xs] \
+    [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $units}]]
+}
+detailed_placement
+set file [open $out/reports/cts_gates.rpt w]
+puts $file [join $moved \n]
+close $file
+puts "cts: [llength $moved] clock gates moved to their registers"
+
+# ------------------------------------------------------------------
 #  Tree
 # ------------------------------------------------------------------
 
 # The SRAM block would make an obstruction-aware tree detour around it
-# and leave long branches, so buffers may fall on it and are legalized
+# and leave long branches, so buffers may fall on it and are legalized.
+# A leaf cluster is kept narrower than the SRAMs between two pin
+# channels, so that no leaf buffer drives registers across them.
+set cluster_arguments {}
+if {[info exists clock_cluster_diameter]} {
+  set cluster_arguments [list -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis \
   -root_buf  $clock_root \
   -buf_list  $clock_buffers \
   -sink_clustering_enable \
+  {*}$cluster_arguments \
   -no_obstruction_aware \
   -repair_clock_nets
 
@@ -91,13 +133,17 @@ proc ungated_leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
   error "cts: net [$net getName] has no driver"
+}
+
+proc driver_location {net} {
+  [[driver_iterm $net] getInst] getLocation
 }
 
 set hung {}
@@ -118,9 +164,29 @@ foreach entry $srams {
   if {$best eq ""} {
     error "cts: no register leaf on $root for $name"
   }
-  $pin connect [lindex $best 0]
-  lappend hung [format "%-64s %-40s %6.1f um" $name [[lindex $best 0] getName] \
-    [expr {double([lindex $best 1]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  # An SRAM's clock pin loads a leaf like 50 register pins, so each SRAM
+  # gets a buffer of its own just outside its pin edge. That buffer
+  # takes the place of a leaf buffer, so it hangs on the leaf's input.
+  set leaf_driver [[driver_iterm [lindex $best 0]] getInst]
+  set parent      [[$leaf_driver findITerm A] getNet]
+  $pin connect $parent
+  set inst    [$pin getInst]
+  set outline [$inst getBBox]
+  set units   [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {double([$outline xMin]) / $units - 1.5}]
+  } else {
+    set buffer_x [expr {double([$outline xMax]) / $units + 1.5}]
+  }
+  set load [get_pins $name]
+  if {[llength $load] != 1} {
+    error "cts: $name matches [llength $load] pins"
+  }
+  insert_buffer -load_pins $load -buffer_cell $sram_clock_buffer \
+    -location [list $buffer_x [expr {double($y) / $units}]] \
+    -buffer_name sram_clock
+  lappend hung [format "%-64s %-40s %6.1f um" $name [$parent getName] \
+    [expr {double([lindex $best 1]) / $units}]]
 }
 set file [open $out/reports/cts_srams.rpt w]
 puts $file [join $hung \n]
@@ -145,6 +211,111 @@ foreach port $clock_ports {
 
 # Tree buffers may sit on the SRAMs until they are legalized
 detailed_placement
+
+# ------------------------------------------------------------------
+#  Padding taken back to the blocks' mean
+# ------------------------------------------------------------------
+
+# The tree builder pads every branch to a block port's latency plus the
+# block's latest sink, as its Liberty view gives it. The registers of
+# both levels are balanced to the blocks' mean register arrival instead,
+# so its delay buffers are taken out again, nearest the root first,
+# wherever every sink below stays later than that.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "cts: no clock arrival at $pin"
+  }
+  sta::time_sta_ui [$path arrival]
+}
+
+# Earliest arrival below a net, counting a block port with the block's
+# own mean insertion delay
+proc earliest_sink {net} {
+  global earliest block_insertion
+  set name [$net getName]
+  if {[info exists earliest($name)]} {
+    return $earliest($name)
+  }
+  set time ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    foreach port {Y GCLK} {
+      set candidate [$inst findITerm $port]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set output [$candidate getNet]
+      }
+    }
+    if {$output ne "" && ![$master isBlock]} {
+      set below [earliest_sink $output]
+    } elseif {[$master getType] eq "BLOCK" && [$master getName] in $::block_masters} {
+      set below [expr {[clock_arrival [$inst getName]/[[$iterm getMTerm] getName]] + $block_insertion}]
+    } else {
+      set below [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    if {$below ne "" && ($time eq "" || $below < $time)} {
+      set time $below
+    }
+  }
+  set earliest($name) $time
+  return $time
+}
+
+proc delay_buffers_to_remove {net offset target} {
+  set removed {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set output ""
+    foreach port {Y GCLK} {
+      set candidate [$inst findITerm $port]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set output [$candidate getNet]
+      }
+    }
+    if {$output eq "" || [[$inst getMaster] isBlock]} continue
+    set below $offset
+    if {[string match delaybuf_* [$inst getName]]} {
+      set step [expr {[clock_arrival [$inst getName]/Y] - [clock_arrival [$inst getName]/A]}]
+      set early [earliest_sink $output]
+      if {$early ne "" && $early - $offset - $step >= $target} {
+        lappend removed [$inst getName]
+        set below [expr {$offset + $step}]
+      }
+    }
+    lappend removed {*}[delay_buffers_to_remove $output $below $target]
+  }
+  return $removed
+}
+
+if {[info exists block_insertion]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set block_masters {}
+  set ports {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [$inst findITerm $block_clock_pin] eq "NULL"} continue
+    lappend block_masters [[$inst getMaster] getName]
+    lappend ports [clock_arrival [$inst getName]/$block_clock_pin]
+  }
+  set target [expr {[tcl::mathfunc::min {*}$ports] + $block_insertion}]
+  # The control tree is padded to the core tree below, so only the core
+  # clock, the first, is trimmed here
+  foreach port [lindex $clock_ports 0] {
+    set removed [delay_buffers_to_remove [[$block findBTerm $port] getNet] 0.0 $target]
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+    }
+    puts [format "cts: %d delay buffers taken out of the %s tree against %.1f ps" \
+      [llength $removed] $port $target]
+    array unset earliest
+  }
+  detailed_placement
+}
 
 # ------------------------------------------------------------------
 #  Scan chains by leaf

@@ -20,8 +20,8 @@ read_db $out/grouted.odb
 #  Route
 # ------------------------------------------------------------------
 
-# The router's result depends on its thread count, so it is pinned
-set_thread_count 4
+# The router's result depends on its thread count, which the Makefile
+# pins for every stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list \

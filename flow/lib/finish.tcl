@@ -11,7 +11,7 @@ source flow/lib/reports.tcl
 set out $::env(OUT_DIR)
 file mkdir $out/reports
 
-read_db $out/routed.odb
+read_db $out/eco.odb
 
 # ------------------------------------------------------------------
 #  Filler

@@ -41,8 +41,5 @@ report_slacks views_$corner $out/reports/views_slack_$corner.rpt
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
-# The typical corner serves the clock slew limit and gives no view
-if {$corner ne "typical"} {
-  write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $view_dir/${design}_$corner.lib
-}
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $view_dir/${design}_$corner.lib
