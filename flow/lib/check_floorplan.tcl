@@ -40,8 +40,10 @@ proc level {layer} {
 #  Targets
 # ------------------------------------------------------------------
 
-set utilization_min   0.50
-set utilization_max   0.545
+# The placed slice leaves room for the clock tree and hold buffers,
+# which bring it to its 54% at the end
+set utilization_min   0.45
+set utilization_max   0.54
 set channel_max       10.0
 set aspect_min        3.8
 set aspect_max        4.4
