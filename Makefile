@@ -328,8 +328,9 @@ signoff-level:
 	  tail -1 $(CHECKS)/signoff_$(LEVEL).log > $(CHECKS)/signoff_$(LEVEL).verdict; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_$(LEVEL).log
 
+FLAT_RUNS  := func-slow func-fast shift-slow shift-fast
 OWN_CHECKS := layout-kvg_slice layout-cooma_kvg scan-kvg_slice scan-cooma_kvg \
-              x-rtl x-netlist
+              x-rtl x-netlist $(addprefix flat-,$(FLAT_RUNS)) clock-slow clock-fast
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -366,3 +367,17 @@ x-netlist:
 	$(call own_check,x_netlist,SLICE_NETLIST=$(SLICE)/final.v TOP_NETLIST=$(TOP)/final.v \
 	  OUT_DIR=$(CHECKS)/x_netlist \
 	  checks/x_after_reset/run netlist)
+
+# Flat timing of both levels with extracted parasitics, one mode and
+# corner a session. OpenSTA reads the two levels' SPEF across the
+# boundary, which OpenROAD's hierarchical link does not.
+STA := sta -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	$(call own_check,flat_$*,MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) REPORT_DIR=$(CHECKS) $(STA) checks/flat_timing.tcl)
+
+# Clock table of the routed flat block
+clock-slow clock-fast: clock-%:
+	$(call own_check,clock_$*,CORNER=$* TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) REPORT_DIR=$(CHECKS) \
+	  $(STA) checks/clock_table.tcl)
