@@ -280,51 +280,54 @@ and read by ``kvg_csr`` as levels.
 Floorplan
 =========
 
-The block is a rectangle of 612 x 150 um (4.1:1) with its long side on
-the south edge, where it abuts the array. The four slices stand in one
-row with the centre region between slices 1 and 2, so each operand bus
-leaves the die straight under its own slice and the tile request and
-AXI4 read port leave under the centre region. The regions are listed
-below.
+The block is a rectangle of 651.24 x 159.30 um (4.1:1) with its long
+side on the south edge, where it abuts the array. The four slices stand
+in one row with the centre region between slices 1 and 2, so each
+operand bus leaves the die straight under its own slice and the tile
+request and AXI4 read port leave under the centre region. The regions
+are listed below, as placed by the floorplan script.
 
-==================  ===================  ===========  ==============================================
-Region              x (um)               y (um)       Content
-==================  ===================  ===========  ==============================================
-south channel       0 to 276,            0 to 5       port buffers of the operand buses
-                    336 to 612
-``u_slice0``        1 to 136             5 to 140     slice, R0
-channel             136 to 141           5 to 140     power, spare tracks
-``u_slice1``        141 to 276           5 to 140     slice, R0
-centre region       276 to 336           0 to 150     the four top SRAMs and most top logic, the
-                                                      AXI4 and tile-request input stage at the south
-                                                      end, the clock roots and ``kvg_csr`` at the
-                                                      north end
-``u_slice2``        336 to 471           5 to 140     slice, R0
-channel             471 to 476           5 to 140     power, spare tracks
-``u_slice3``        476 to 611           5 to 140     slice, R0
-north channel       0 to 276,            140 to 150   fan-out to the slices' north ports, repeaters,
-                    336 to 612                        clock trunk
-==================  ===================  ===========  ==============================================
+==================  ===================  ===============  ==============================================
+Region              x (um)               y (um)           Content
+==================  ===================  ===============  ==============================================
+south channel       0 to 295.49,         0 to 4.86        port buffers of the operand buses, kept free
+                    355.54 to 651.24                      of other logic by soft placement blockages
+``u_slice0``        0.86 to 145.58       4.86 to 149.58   slice, R0
+channel             145.58 to 150.77     4.86 to 149.58   power, spare tracks
+``u_slice1``        150.77 to 295.49     4.86 to 149.58   slice, R0
+centre region       295.49 to 355.54     0 to 159.30      the four top SRAMs and most top logic, the
+                                                          AXI4 and tile-request input stage at the south
+                                                          end, the clock roots and ``kvg_csr`` at the
+                                                          north end
+``u_slice2``        355.54 to 500.26     4.86 to 149.58   slice, R0
+channel             500.26 to 505.01     4.86 to 149.58   power, spare tracks
+``u_slice3``        505.01 to 649.73     4.86 to 149.58   slice, R0
+north channel       0 to 295.49,         149.58 to        fan-out to the slices' north ports, repeaters,
+                    355.54 to 651.24     159.30           clock trunk
+==================  ===================  ===============  ==============================================
 
-Every channel is at most 10 um wide: 1 um at the west and east die
-edges, 5 um between neighbouring slices and along the south edge, and
-10 um along the north edge. The centre region holds macros 16.72 um wide
-and is not a channel. Its 9,000 um2 take the four top SRAMs (1,966 um2)
-and most of the top's 16,000 cells (about 2,300 um2 at the average cell
-area below), about 47% in all.
+Every channel is at most 10 um wide: 0.86 and 1.51 um at the west and
+east die edges, 5.19 and 4.75 um between neighbouring slices, 4.86 um
+along the south edge and 9.72 um along the north edge. Slices sit on
+x steps of 0.432 um, common to the sites and the M5 tracks, so their
+pins fall on the top's tracks, which sets these small differences. The
+centre region holds macros 16.72 um wide and is not a channel. Its
+9,500 um2 take the four top SRAMs (1,966 um2) and most of the top's own
+cells.
 
 Slice area
 ----------
 
 The slice core is sized at 54% utilization, counted as standard cells,
-taps and macros over the core. The average cell area was measured on a
-sample of the slice's datapath (the transpose array, the 16 converters,
-the skew lines and the skid register), synthesized with Yosys and ABC
-onto the ASAP7 library, whose cell areas are the same in every threshold
-flavour. The sample mapped to 28,746 cells in 3,763 um2, 0.131 um2 a
-cell, with flops making up 17% of the cells. Counting each flop as a scan
-flop (``SDFHx1``, 0.3645 um2, in place of ``DFFHQNx1``, 0.2916 um2)
-raises the average to 0.144 um2, which the estimate below assumes.
+taps and macros over the core, for the cells that the routed slice
+holds. The average cell area was measured on a sample of the slice's
+datapath (the transpose array, the 16 converters, the skew lines and the
+skid register), synthesized with Yosys and ABC onto the ASAP7 library,
+whose cell areas are the same in every threshold flavour. The sample
+mapped to 28,746 cells in 3,763 um2, 0.131 um2 a cell, with flops making
+up 17% of the cells. Counting each flop as a scan flop (``SDFHx1``,
+0.3645 um2, in place of ``DFFHQNx1``, 0.2916 um2) raises the average to
+0.144 um2, which the first estimate below assumed.
 
 =====================================================  ============
 Item                                                   Area (um2)
@@ -336,10 +339,12 @@ total                                                  9,234
 core at 54%                                            17,100
 =====================================================  ============
 
-This gives a square core of about 131 um. The slice's outline of
-135 x 135 um leaves up to 2 um on each side for the core margin and the
-pins. Timing repair and hold buffers add cells after placement, so the
-outline is corrected at the first placement.
+The synthesized slice holds 4,347 um2 of cells with its scan flops. The
+clock tree, hold buffers and timing repair added 15% to that in the
+second routed run, so the floorplan script sizes the core for 1.20
+times the synthesized cells, which gives a core of 142.56 um square and
+an outline of 144.72 um with the core margin. The placed slice then
+fills 49.9% of its core and the routed slice 52%.
 
 Staging banks
 -------------
@@ -361,7 +366,7 @@ block of eight SRAMs                               about 87 x 84
 =================================================  ===================
 
 A single row of four pairs would be 4 x 43.44 = 174 um wide and does not
-fit in the 131 um core. The transpose array, the converters and the skew
+fit in the 142.56 um core. The transpose array, the converters and the skew
 lines fill the south part of the core, next to the operand pins, and a
 strip of about 5 um between the banks and the north edge holds the
 ``stg_`` and ``tile_`` input registers.
@@ -403,24 +408,24 @@ order.
 ========================  ===================  =================================================
 Group                     x (um)               Pins, west to east
 ========================  ===================  =================================================
-operand bus 0             1 to 136             ``op0_data[0]`` to ``op0_data[255]``, then
+operand bus 0             0.86 to 145.58       ``op0_data[0]`` to ``op0_data[255]``, then
                                                ``op0_valid``, ``op0_ready``, ``op0_first``,
                                                ``op0_kind``, ``op0_error``
-operand bus 1             141 to 276           ``op1_*`` in the same order
-tile request              276 to 336           ``tile_req_valid``, ``tile_req_ready``,
+operand bus 1             150.77 to 295.49     ``op1_*`` in the same order
+tile request              295.49 to 355.54     ``tile_req_valid``, ``tile_req_ready``,
                                                ``tile_req_kind``, ``tile_req_index``
-AXI4 read                 276 to 336           ``m_axi_arvalid``, ``m_axi_arready``,
+AXI4 read                 295.49 to 355.54     ``m_axi_arvalid``, ``m_axi_arready``,
                                                ``m_axi_araddr``, ``m_axi_arid``,
                                                ``m_axi_rvalid``, ``m_axi_rready``,
                                                ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``,
                                                ``m_axi_rdata``
-operand bus 2             336 to 471           ``op2_*`` in the same order
-operand bus 3             476 to 611           ``op3_*`` in the same order
+operand bus 2             355.54 to 500.26     ``op2_*`` in the same order
+operand bus 3             505.01 to 649.73     ``op3_*`` in the same order
 ========================  ===================  =================================================
 
 The 590 pins under the centre region fit on M5 at every second track
 (0.096 um), 56.6 um of its 60 um. The 261 pins of an operand bus are
-spread over their slice's 135 um, and the slice has its ``op_`` pins on
+spread over their slice's 144.72 um, and the slice has its ``op_`` pins on
 its south edge in the same order, so each bit runs straight south
 through the south channel.
 
@@ -470,7 +475,26 @@ total                                              100
 The SRAM clock pins are taken off the macro tree and hung on the
 register tree beside the registers that drive and capture them. A macro
 clock pin balanced on its own sits at another insertion delay than
-those registers, and the difference would fall on the SRAM paths.
+those registers, and the difference would fall on the SRAM paths. An
+SRAM clock pin loads a net like 50 register clock pins (25 fF), so each
+one gets its own buffer beside its pin edge, driven from the input of
+the nearest register leaf buffer, and sits about one buffer delay after
+the registers of that leaf.
+
+Inside the slice, each clock gate is moved to the middle of its
+registers before the tree is built, and no leaf cluster is wider than
+20 um, less than the SRAMs between two pin channels. Placement had left
+the gates of the key stream beside their enable logic, up to 100 um
+from their registers, and their branches crossed the SRAM block late.
+
+At the top, the tree builder balances every branch to a slice port's
+latency plus the slice's latest sink, as the slice's Liberty view gives
+it, which puts the top's registers about 90 ps after the mean of the
+slices' registers. The clock script therefore takes its delay buffers
+out again, nearest the root first, wherever every sink below stays at or
+after the earliest slice port plus the slice's mean register insertion,
+which it reads from the routed slice's own clock report. The control
+tree is then padded toward the core registers' mean, up to 420 ps.
 
 Port delays at the block's pins count from the mean clock arrival at
 its own port registers (``at_mean_arrival`` in the constraints), not
@@ -670,3 +694,13 @@ The models settled the points below.
 * Freeing the tag at edge 3 has one edge of margin (edge 2 passes, edge
   1 fails). Counting lines at edge 3 has none: a count at edge 2 lets a
   tile read a line before it is written.
+
+Design status
+=============
+
+The RTL of both levels is frozen at commit 9dea257. The first full pass
+of both levels to GDS, its sign-off and flat timing called for no RTL
+change: the slice met setup and hold after extraction, and the misses
+that remain are in the clock trees and the layout. A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in the run records.

@@ -1,0 +1,100 @@
+=============================
+First full pass of both levels
+=============================
+
+.. sectnum::
+
+Runs
+====
+
+Run R3 took the slice of commit 9dea257's RTL from synthesis to GDS, and
+run T1 took the top from synthesis to GDS around R3's views. Both ran
+with ``make`` on eight threads in ``build/``. Before them, the clock tree
+and global route of both levels were tried in scratch folders, and the
+causes found there are below with the fixes that went into the flow.
+
+Slice clock tree
+================
+
+R2 had left the slice's register clocks spread over 167 ps after
+extraction. The late sinks were read at global route, where the spread
+already showed, by tracing each late leaf back to the root with its
+arrival at every buffer. Three causes were found.
+
+* The clock gates of the key stream and the transpose's scale gate sat
+  beside their enable logic, up to 100 um from their registers, and
+  their branches crossed the SRAM block.
+* The tree builder clustered leaves up to 50 um wide, so one leaf buffer
+  in one SRAM pin channel drove registers in the next channel, 43 um
+  away across the SRAMs.
+* An SRAM clock pin loads 25 fF, as much as 50 register clock pins. A
+  leaf that took two SRAMs rose to 107 ps of slew and 110 ps of delay
+  (``clkbuf_leaf_35_clk_regs``, 69 fF), and one SRAM pair had been hung
+  on a net above the leaves, which made every leaf below it late.
+
+Each fix was judged at global route, on the register sinks, as below.
+
+=========================================================  ==========  ==========  ===========
+Slice tree, global route                                   Reg. min    Reg. max    Reg. spread
+                                                           (ps)        (ps)        (ps)
+=========================================================  ==========  ==========  ===========
+R2 flow, core 138.78 um                                    295.4       491.3       195.9
+gates moved to their registers, clusters at most 20 um     269.1       370.6       101.5
+the same on a core of 142.56 um (sized for routed cells)   264.3       401.8       137.6
+an own buffer for each SRAM clock pin on its leaf          262.4       359.1       96.8
+that buffer on the leaf buffer's input instead             267.4       355.2       87.8
+obstruction-aware tree instead of the last                 259.7       384.3       124.6
+=========================================================  ==========  ==========  ===========
+
+The flow keeps the fifth line. The remaining late leaves drive the
+registers north of the SRAM block, through one third-level buffer in a
+pin channel whose wires to its leaves run 37 to 67 um; that part is not
+fixed.
+
+The larger core follows the utilization target. R2 ended at 57% of its
+core, against the 54% of the specification, because its core had been
+sized for the synthesized cells. The floorplan now sizes it for 1.20
+times those cells, the growth that R2 showed.
+
+Top clock tree
+==============
+
+The top's tree was first built around R2's and then around R3's views
+taken at global route. Every attempt stopped in hold repair with the
+buffer limit reached (RSZ-0060, about 5,700 buffers), because the top's
+registers sat 100 to 160 ps after the control tree's 411 ps. Tracing
+the top's registers and slice ports showed why. The tree builder had
+balanced each branch to the latest slice port (151 ps) plus the slice's
+latest sink from its Liberty view (``max_clock_tree_path``, 368 ps), and
+built that delay from chains of up to 16 ``delaybuf`` cells at the root
+of the register tree and in front of each clock gate. The plan balances
+the top's registers to the slices' mean register arrival instead.
+
+The clock script now takes those delay buffers out again, nearest the
+root first, wherever every sink below stays at or after the earliest
+slice port plus the slice's mean register insertion, read from the
+routed slice's own clock report.
+
+=========================================================  ==========  ==========  ==============
+Top tree, built on R3's views at global route              Reg. mean   Reg. max    Hold buffers
+                                                           (ps)        (ps)        after the tree
+=========================================================  ==========  ==========  ==============
+tree builder as it is                                      567.1       625.6       limit reached
+                                                                                   at 5,733
+26 delay buffers taken out against 459.8 ps                507.7       569.4       4,901
+=========================================================  ==========  ==========  ==============
+
+Most of the 4,901 hold buffers pad scan paths between the prefetch
+queue's 16 gated entries, whose gates arrive 121 ps apart, and the
+descriptor registers between ``ctl_clk`` and ``clk``.
+
+Top global route
+================
+
+With the soft blockages over the south channel, the top's logic left it
+(32 logic cells and registers in the 20 um of channel east of the
+centre region, against 127 before, beside the port buffers). Global route at a layer adjustment of 0.15 still overflowed by
+one track in two places beside the east end of the AXI4 read pins, 10
+in all, at 20% usage over the die. At 0.10 it routed with no overflow
+and 17.4% usage, and after repair the top met setup by 12.9 ps at SS
+and hold by 6.0 ps at FF, with estimated parasitics.
