@@ -13,7 +13,7 @@ specification.
 Placement and pins
 ==================
 
-The block is a rectangle of about 627 x 153 um, long side south. The
+The block is a rectangle of 651.24 x 159.30 um, long side south. The
 operand buses, the tile request and the AXI4 read port are on the south
 edge in the array's column order, with column 0 at the west end, as
 listed below. Clocks, resets, AXI4-Lite and scan are on the north edge.
@@ -66,9 +66,12 @@ The block has 20 scan chains with one shared enable. Chains 0 to 15 run
 through the slices, four each; chains 16 to 18 through the top's core
 flops and chain 19 through its control flops, so no chain crosses
 between clocks. Scan shift is timed at 100 MHz. The SRAMs are disabled
-while ``scan_en`` is high. In the placed design every flop is already
-a scan flop, but the chains are stitched only in the layout flow's next
-pass, so until then ``scan_out`` is tied low.
+while ``scan_en`` is high. Every flop is a scan flop (``SDFH``, whose
+scan path inverts), and the chains are stitched by location after
+placement and reordered by clock leaf after the clock tree. The chain
+lengths are in each level's ``reports/scan_chains_cts.rpt``: 1,706 to
+1,708 flops in each slice chain, 2,090 or 2,091 in chains 16 to 18 and
+208 in chain 19.
 
 Software
 ========
@@ -78,3 +81,25 @@ and page stride, and started with CONTROL.START. The array may request
 tiles before the start; they are held until it. Software that changes
 a block-table entry used by an earlier job writes CONTROL.FLUSH before
 the next start.
+
+Hand-off views
+==============
+
+``make views-slice gds-slice views-top gds-top`` writes the views below
+into each level's build folder. Liberty views are written with one
+corner loaded in each session and from constraints without a driving
+cell on the clock, so the fast view keeps the fast clock-to-output.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``final.gds``               layout; the top's holds the slices' own layout
+``views/NAME.lef``          abstract with pins and obstructions
+``views/NAME_slow.lib``     timing model at SS, 0.63 V, 100 C
+``views/NAME_typical.lib``  timing model at TT
+``views/NAME_fast.lib``     timing model at FF
+``views/NAME.v``            final netlist with scan and clock tree
+``views/NAME.spef``         extracted parasitics
+``views/NAME.sdc``          constraints of the functional mode as applied
+==========================  ==================================================
+

@@ -98,3 +98,41 @@ one track in two places beside the east end of the AXI4 read pins, 10
 in all, at 20% usage over the die. At 0.10 it routed with no overflow
 and 17.4% usage, and after repair the top met setup by 12.9 ps at SS
 and hold by 6.0 ps at FF, with estimated parasitics.
+
+The project's own checks
+========================
+
+Each of the project's own checks was run once on a bad input, in a
+scratch folder, and failed as below. None of the bad inputs is kept.
+
+=========================  ============================================  ============================================
+Check                      Bad input                                     What it printed
+=========================  ============================================  ============================================
+layout targets, channels   a copy of the top with ``u_slice1`` moved     ``FAIL channel u_slice0 to u_slice1 is
+                           10 um east                                    14.968 um, above 10 um``
+layout targets, hold       a copy with every hold buffer swapped to      ``FAIL hold buffers take 14.52% of cell
+buffers                    ``BUFx16f``                                   area, not under 10%``
+layout targets, Vt mix     a copy with every RVT cell swapped to SLVT    ``FAIL SLVT cells are 72.56%, above 25%``
+layout targets,            R2's routed slice, sized for its synthesized  ``FAIL utilization 57.37%, above 54%``
+utilization                cells
+scan shift                 a slice netlist with one flop's scan input    chain 2 measured 921 flops of 1,706,
+                           tied to 0                                     ``scan_shift: FAIL``
+scan shift                 chain reports that disagree with the          ``netlist holds 6826 scan flops, the chains
+                           netlist by one flop                           plan 6825``
+four-state                 a copy of ``kvg_csr`` with the reset of       ``cycle 2  s_axil_bvalid is unknown (X)``,
+                           ``bvalid_q`` removed                          686 unknown outputs, FAIL
+four-state                 a copy of ``kvg_read_issue`` with the reset   ``m_axi_arvalid is unknown``, FAIL
+                           of ``ar_valid_q`` removed
+flat timing                a top without its SPEF                        ``SPEF missing ... its nets are timed without
+                                                                         wires``, exit 1
+flat timing                a top netlist written after the clock tree,   ``FAIL flat func slow: setup WNS -10.9 ps,
+                           with the routed R2 slice                      60 endpoints failing``
+clock table                the same, with the core insertion limit       ``FAIL clock slow: core insertion 569.2 ps
+                           lowered to 500 ps for the test                over its limit of 500 ps``
+=========================  ============================================  ============================================
+
+The four-state check first held the ready inputs high, and then missed
+the removed reset of ``bvalid_q``, because the ready cleared the valid
+register on the first edge. The ready inputs are now held low at idle;
+another missing reset could still be hidden in the same way by an input
+that clears its register.
