@@ -178,8 +178,11 @@ $(SLICE)/routed.odb: $(call sum,$(SLICE)/grouted.odb $(DRT_FLOW) $(SLICE_LAYOUT)
 	$(call openroad_stage,kvg_slice,flow/lib/detail_route.tcl,detail_route)
 
 # The last misses are repaired on extracted parasitics and routed again
-$(SLICE)/eco.odb: $(call sum,$(SLICE)/routed.odb $(ECO_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
-	$(call openroad_stage,kvg_slice,flow/lib/eco_route.tcl,eco_route)
+$(SETTINGS)/kvg_slice.eco: SETTING = 1
+
+$(SLICE)/eco.odb: $(call sum,$(SLICE)/routed.odb $(ECO_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT)) \
+                  $(SETTINGS)/kvg_slice.eco
+	$(call openroad_stage,kvg_slice,flow/lib/eco_route.tcl,eco_route,ECO_REPAIR=1)
 
 $(SLICE_FINAL) &: $(call sum,$(SLICE)/eco.odb $(FINISH_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/finish.tcl,finish)
@@ -251,8 +254,14 @@ $(TOP)/routed.odb: $(call sum,$(TOP)/grouted.odb $(DRT_FLOW) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/detail_route.tcl,detail_route)
 
 # The last misses are repaired on extracted parasitics and routed again
-$(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
-	$(call openroad_stage,cooma_kvg,flow/lib/eco_route.tcl,eco_route)
+# The top's routed database passes through unrepaired. After its hold
+# and slew repair (673 and 18 buffers) the whole top was routed again,
+# and the router still had 7,269 violations after 8 iterations.
+$(SETTINGS)/cooma_kvg.eco: SETTING = 0
+
+$(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) $(TOP_SDC) $(TOP_LAYOUT)) \
+                $(SETTINGS)/cooma_kvg.eco
+	$(call openroad_stage,cooma_kvg,flow/lib/eco_route.tcl,eco_route,ECO_REPAIR=0)
 
 $(TOP_FINAL) &: $(call sum,$(TOP)/eco.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/finish.tcl,finish)

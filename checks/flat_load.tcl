@@ -152,7 +152,20 @@ foreach section {unannotated partial} {
   }
 }
 
-# The tree's dummy loads drive no net and need no parasitics
+# The tree's dummy loads drive no net, and unused input ports and SRAM
+# output bits drive a net without loads. Neither has a wire to extract.
+proc load_count {net} {
+  set count 0
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
 set unannotated 0
 set dangling    0
 foreach name [dict get $drivers unannotated] {
@@ -160,7 +173,11 @@ foreach name [dict get $drivers unannotated] {
   if {$pin eq "NULL"} {
     error "flat: driver $name of $annotation_file not found"
   }
-  if {[$pin net] ne "NULL"} {
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin is_top_level_port]} {
+    set net [sta::find_net $name]
+  }
+  if {$net ne "NULL" && [load_count $net]} {
     incr unannotated
   } else {
     incr dangling
@@ -168,7 +185,7 @@ foreach name [dict get $drivers unannotated] {
 }
 set partial [dict get $counts partial]
 puts "flat: $unannotated drivers without parasitics, $partial partly annotated,\
-  $dangling dangling outputs set aside"
+  $dangling outputs without loads set aside"
 if {$unannotated || $partial} {
   lappend faults "$unannotated drivers without parasitics and $partial partly annotated, see $annotation_file"
 }

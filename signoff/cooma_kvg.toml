@@ -73,3 +73,19 @@ reason = "scan flops are swapped in and stitched after synthesis"
 module = "kvg_walker"
 text   = ["default: begin"]
 reason = "state_q is reset to IDLE and every arm assigns one of the ten walk_state_t codes, so codes 10 to 15 are never held"
+
+# ------------------------------------------------------------------
+#  Ports held by the protocol
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_araddr[4]", "m_axi_araddr[5]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every read is one aligned 64-byte line, so the low six address bits are 0, and the control port answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rlast", "m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "each read is a single beat, so RLAST carries nothing; SLVERR and DECERR are both recorded as an error from RRESP[1]; the registers are 32-bit words, so the low two address bits are not decoded"

@@ -50,10 +50,14 @@ proc misses {} {
   return $count
 }
 
-# A clean routed database passes through unchanged
-if {[misses] == 0} {
-  puts "eco: no timing or slew miss, nothing to repair"
-  write_db $out/eco.odb
+# A clean routed database passes through unchanged, and so does one
+# whose level does not repair after routing (ECO_REPAIR 0). It is copied
+# as a file, since extraction has dropped the router's patches from the
+# database in memory.
+set misses [misses]
+if {$misses == 0 || !$::env(ECO_REPAIR)} {
+  puts "eco: $misses timing and slew misses, ECO_REPAIR $::env(ECO_REPAIR), nothing repaired"
+  file copy -force $out/routed.odb $out/eco.odb
   exit
 }
 
