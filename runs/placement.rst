@@ -48,15 +48,15 @@ and the late issue decision reaches only the SRAM chip enable.
 Run P3 is the same flow on that RTL (commit 9dea257), with
 ``PREFETCH_DEPTH`` at 16.
 
-====================  =========  =========  =========  =========
-Figure                P2 slice   P3 slice   P2 top     P3 top
-====================  =========  =========  =========  =========
-WNS after global (ps) -95.6      +49.2      -126.1     +34.1
-WNS placed (ps)       +3.3       +40.2      +16.7      +36.4
-TNS placed (ps)       0          0          0          0
-utilization           54%        54%        --         --
-SLVT share            7.6%       7.2%       4.2%       3.2%
-====================  =========  =========  =========  =========
+======================  =========  =========  =========  =========
+Figure                  P2 slice   P3 slice   P2 top     P3 top
+======================  =========  =========  =========  =========
+WNS after global (ps)   -95.6      +49.2      -126.1     +34.1
+WNS placed (ps)         +3.3       +40.2      +16.7      +36.4
+TNS placed (ps)         0          0          0          0
+utilization             54%        54%        --         --
+SLVT share              7.6%       7.2%       4.2%       3.2%
+======================  =========  =========  =========  =========
 
 The slice's worst placed path in P3 is inside the transpose array
 (``u_transpose.across_reg`` to ``u_transpose.array_row[482]_reg``), and

@@ -27,9 +27,15 @@ P3    kvg_slice   placed     +40.2     0         not run   not run   not run    
 P3    cooma_kvg   placed     +36.4     0         not run   not run   not run    82,860      placement.rst
 R1    kvg_slice   routed     -0.4      -0.4      +2.1 FF   0         0          10,677      slice-route.rst
 R2    kvg_slice   routed     -11.0     -77.0     -7.6 FF   0         0          10,708      slice-route.rst
+R3    kvg_slice   routed     +15.7     0         +3.3 FF   0         0          10,622      full-pass.rst
+T1    cooma_kvg   routed     -0.7      -0.7      -20.7 FF  0         0          90,270      full-pass.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
-The top's area includes the four slices as macros of 138.78 um square.
+The top's area includes the four slices as macros, 138.78 um square up
+to P3 and 144.72 um square in T1. R3 and T1 ran on the RTL of 9dea257
+with the flow of the first full pass, on eight threads; their DRC
+column is the router's count, and the sign-off's deck results are in
+the record.
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
