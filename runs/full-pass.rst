@@ -254,3 +254,17 @@ slices 0 and 2) and levels (the slice's own run is not PASS). Its first
 run read a final database written after extraction, without the
 router's patches, and failed routing, DRC and LVS on min-area and via
 enclosure rules; the database is now copied instead.
+
+Build notes
+===========
+
+R3 and T1 were built stage by stage with ``make`` in one build folder,
+not by ``make signoff`` from a clean checkout. After R3's clock tree,
+the top-only section that takes delay buffers back was added to
+``flow/lib/cts.tcl``, and after R3's ECO stage its pass-through branch
+was changed; neither runs for the slice. The later ``make`` commands
+therefore held R3's clock-tree and ECO databases with
+``-o build/kvg_slice/cts.odb -o build/kvg_slice/eco.odb``. The sign-off
+figures were taken with ``signoff run signoff/kvg_slice.toml -j 4
+--record`` and ``signoff run signoff/cooma_kvg.toml -j 8 --record``, the
+project's own checks with the ``make`` targets of ``make own-checks``.
