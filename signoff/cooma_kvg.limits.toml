@@ -90,3 +90,10 @@ max    = 8
 [[goal]]
 figure = "bench_max_key_tile_latency"
 max    = 24
+
+# ---------------------------------------------------------------- outline
+# four slices at their 54% outline in one row, the centre region and
+# channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 100900

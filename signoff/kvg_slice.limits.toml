@@ -27,3 +27,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ---------------------------------------------------------------- outline
+# 54% utilization: the frozen slice's routed cells, taps and SRAMs
+# (about 10,630 um2) over a square core, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 20300

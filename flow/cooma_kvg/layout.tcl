@@ -34,6 +34,18 @@ set move_clock_gates 0
 # its own limit of 420 ps
 set clock_followers {ctl_clk {clk 420}}
 
+# The slice clock ports are fed by a trunk of BUFx12f stages about
+# 60 um apart along the north channel, which take about 20 ps each
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_stage  60.0
+
+# The top's own registers and SRAMs are padded into a window below the
+# slices' registers, counted at each slice port with the slice's mean
+# register arrival from its clock port
+set clock_balance_window 25
+set clock_balance_buffer BUFx8_ASAP7_75t_SL
+set clock_balance_step   15
+
 # Mean clock arrival at the slice's registers from its clock port, read
 # from the routed slice's own clock report at the slow corner
 set block_clock_pin clk

@@ -56,6 +56,7 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set pin_layer      M5
 set supply_layer   M9
+set strap_pitch    5.4
 
 # ------------------------------------------------------------------
 #  Placement

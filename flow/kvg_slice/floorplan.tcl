@@ -123,8 +123,11 @@ source flow/lib/taps.tcl
 
 connect_supplies
 cell_grid slice $supply_layer
+set edge_pairs [sram_edge_straps slice fakeram_256x64 $macro_halo]
 sram_grid banks fakeram_256x64 $macro_halo
 pdngen
+
+puts "floorplan: $edge_pairs strap pairs beside the bank array"
 
 # ------------------------------------------------------------------
 #  Save

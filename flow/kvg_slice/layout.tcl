@@ -30,6 +30,13 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_cluster_diameter 20
 set move_clock_gates       1
 
+# After the tree is built, branches that arrive early are padded until
+# every sink lies within this window below the latest one. A branch
+# behind a clock gate is padded with the middle buffer, about 15 ps.
+set clock_balance_window 25
+set clock_balance_buffer BUFx8_ASAP7_75t_SL
+set clock_balance_step   15
+
 # Transition limit at the clock pins, read at the typical corner
 set clock_slew_limit 60
 

@@ -21,11 +21,12 @@ set scan_enable scan_en
 
 set utilization   0.54
 
-# The clock tree, hold buffers and repair grow the synthesized cells by
-# about 15% (4,347 to 4,991 um2 in the second routed run), so the core
-# is sized for the routed cells
-set layout_growth 1.20
-set core_margin   1.08
+# The clock tree, hold buffers and repair grew the synthesized cells by
+# 12.4% in the third routed run (4,347 to 4,887 um2), so the core is
+# sized for 54% of the routed cells, taps and SRAMs. Three rows of
+# margin keep the outline within its 20,300 um2 goal.
+set layout_growth 1.13
+set core_margin   0.81
 set bank_channel  10.0
 set north_strip   5.4
 set macro_halo    1.0
@@ -43,6 +44,11 @@ set signal_layers  M2-M6
 set clock_layers   M4-M6
 set pin_layer      M5
 set supply_layer   M6
+
+# M5 straps every 2.7 um halve the rail run to the clock buffers, which
+# draw the most current. They take 14% of the M5 tracks, where global
+# routing uses about 10%.
+set strap_pitch    2.7
 
 # ------------------------------------------------------------------
 #  Placement

@@ -42,6 +42,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
+# A hardened block's clock port is fed by a trunk of its own, built
+# below, so that the tree builder does not take the block's Liberty
+# latency for a sink and pad every other branch to it
+set block_pins {}
+if {[info exists trunk_buffer]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [dict exists $sram_clock_pins [$master getName]]} continue
+    if {[$inst findITerm $block_clock_pin] eq "NULL"} continue
+    set pin [$inst findITerm $block_clock_pin]
+    lappend block_pins [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+  puts "cts: [llength $block_pins] block clock ports taken off the tree"
+}
+
 # ------------------------------------------------------------------
 #  Clock gates beside their registers
 # ------------------------------------------------------------------
@@ -98,39 +114,96 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ------------------------------------------------------------------
-#  SRAM clock pins onto the register tree
+#  Tree walk
 # ------------------------------------------------------------------
 
-# Each SRAM takes the leaf net nearest its clock pin among those that
-# reach registers from its own clock net through buffers alone, never
-# through a clock gate
-proc ungated_leaf_nets {root} {
-  set leaves {}
-  set front [list [[ord::get_db_block] findNet $root]]
+# Every net of a tree below a root net, each with its parent, the root
+# or gate output that it hangs from, the nets below it and its sinks.
+# A load of the tree builder's own (an output left open) is no sink.
+proc clock_tree {root} {
+  set tree {}
+  set front [list [list $root "" $root]]
   while {[llength $front]} {
     set next {}
-    foreach net $front {
-      set registers 0
+    foreach entry $front {
+      lassign $entry net parent domain
+      set children {}
+      set sinks {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
+        set inst [$iterm getInst]
+        set output "NULL"
+        if {![[$inst getMaster] isBlock]} {
+          foreach port {Y GCLK} {
+            if {[$inst findITerm $port] ne "NULL"} {
+              set output [$inst findITerm $port]
+            }
           }
-        } elseif {[$inst findITerm SI] ne "NULL"} {
-          incr registers
+        }
+        if {$output eq "NULL"} {
+          lappend sinks $iterm
+        } elseif {[$output getNet] ne "NULL"} {
+          set child [$output getNet]
+          lappend children $child
+          set below [expr {[$output getMTerm] eq [[$inst getMaster] findMTerm GCLK] ? $child : $domain}]
+          lappend next [list $child $net $below]
         }
       }
-      if {$registers} {
-        lappend leaves $net
-      }
+      dict set tree [$net getName] [dict create net $net parent $parent domain $domain \
+        children $children sinks $sinks]
     }
     set front $next
   }
+  return $tree
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf nets of one domain, each with the locations of its registers
+proc domain_leaves {tree domain} {
+  set leaves {}
+  dict for {name node} $tree {
+    if {[dict get $node domain] ne $domain || [llength [dict get $node children]]} continue
+    set points {}
+    foreach iterm [dict get $node sinks] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lappend points [iterm_location $iterm]
+    }
+    if {[llength $points]} {
+      lappend leaves [list [dict get $node net] $points]
+    }
+  }
   return $leaves
+}
+
+# The leaf net with a sink nearest a point
+proc nearest_leaf {leaves x y} {
+  set best ""
+  foreach leaf $leaves {
+    foreach point [lindex $leaf 1] {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
+      }
+    }
+  }
+  return $best
+}
+
+# Late arrival of the rising clock at a pin, in ps
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "cts: no clock arrival at $pin"
+  }
+  sta::time_sta_ui [$path arrival]
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc driver_iterm {net} {
@@ -142,48 +215,65 @@ proc driver_iterm {net} {
   error "cts: net [$net getName] has no driver"
 }
 
-proc driver_location {net} {
-  [[driver_iterm $net] getInst] getLocation
+set clock_roots {}
+foreach port $clock_ports {
+  lappend clock_roots [[$block findBTerm $port] getNet]
 }
 
-set hung {}
-foreach entry $srams {
-  lassign $entry pin root
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach net [ungated_leaf_nets $root] {
-    lassign [driver_location $net] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+# ------------------------------------------------------------------
+#  Registers off the upper levels
+# ------------------------------------------------------------------
+
+# The tree builder leaves a few registers on upper tree nets, some 40 um
+# from their driver, where they see a slow edge and an early clock. Each
+# moves to the leaf net of its domain with the nearest sink.
+set moved 0
+foreach root $clock_roots {
+  set tree [clock_tree $root]
+  dict for {name node} $tree {
+    if {![llength [dict get $node children]] || [dict get $node net] eq $root} continue
+    set leaves [domain_leaves $tree [dict get $node domain]]
+    foreach iterm [dict get $node sinks] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [iterm_location $iterm] x y
+      set best [nearest_leaf $leaves $x $y]
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr moved
     }
   }
+}
+puts "cts: $moved registers moved from upper tree nets to leaves"
+
+# ------------------------------------------------------------------
+#  SRAM clock pins onto the register tree
+# ------------------------------------------------------------------
+
+# Each SRAM takes a buffer of its own beside the ungated leaf with a
+# register nearest its clock pin, as a sibling of that leaf's buffer.
+# The SRAM then arrives with those registers, and the leaf and the SRAM
+# can each be padded on their own below.
+set hung {}
+foreach entry $srams {
+  lassign $entry pin root_name
+  set root [$block findNet $root_name]
+  lassign [iterm_location $pin] x y
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set best [nearest_leaf [domain_leaves [clock_tree $root] $root] $x $y]
   if {$best eq ""} {
-    error "cts: no register leaf on $root for $name"
+    error "cts: no register leaf on $root_name for $name"
   }
-  # An SRAM's clock pin loads a leaf like 50 register pins, so each SRAM
-  # gets a buffer of its own just outside its pin edge. That buffer
-  # takes the place of a leaf buffer, so it hangs on the leaf's input.
   set leaf_driver [[driver_iterm [lindex $best 0]] getInst]
   set parent      [[$leaf_driver findITerm A] getNet]
   $pin connect $parent
-  set inst    [$pin getInst]
-  set outline [$inst getBBox]
-  set units   [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
-    set buffer_x [expr {double([$outline xMin]) / $units - 1.5}]
-  } else {
-    set buffer_x [expr {double([$outline xMax]) / $units + 1.5}]
-  }
+  lassign [$leaf_driver getLocation] driver_x driver_y
   set load [get_pins $name]
   if {[llength $load] != 1} {
     error "cts: $name matches [llength $load] pins"
   }
   insert_buffer -load_pins $load -buffer_cell $sram_clock_buffer \
-    -location [list $buffer_x [expr {double($y) / $units}]] \
+    -location [list [expr {double($driver_x) / $units}] [expr {double($driver_y) / $units}]] \
     -buffer_name sram_clock
   lappend hung [format "%-64s %-40s %6.1f um" $name [$parent getName] \
     [expr {double([lindex $best 1]) / $units}]]
@@ -213,106 +303,207 @@ foreach port $clock_ports {
 detailed_placement
 
 # ------------------------------------------------------------------
-#  Padding taken back to the blocks' mean
+#  Trunk to the block clock ports
 # ------------------------------------------------------------------
 
-# The tree builder pads every branch to a block port's latency plus the
-# block's latest sink, as its Liberty view gives it. The registers of
-# both levels are balanced to the blocks' mean register arrival instead,
-# so its delay buffers are taken out again, nearest the root first,
-# wherever every sink below stays later than that.
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
-  if {$path eq "NULL" || $path eq ""} {
-    error "cts: no clock arrival at $pin"
-  }
-  sta::time_sta_ui [$path arrival]
+# A buffer at the clock pin drives one chain to each block clock port,
+# along the middle of the channel above the blocks and then down to the
+# port. Every chain has the same number of stages, evenly spaced, so
+# each stage drives one buffer over a similar wire, and the chains to
+# the nearer ports then take extra stages at their head until every
+# port is within one stage delay of the latest.
+proc pin_arrival {iterm} {
+  clock_arrival [iterm_name $iterm]
 }
 
-# Earliest arrival below a net, counting a block port with the block's
-# own mean insertion delay
-proc earliest_sink {net} {
-  global earliest block_insertion
-  set name [$net getName]
-  if {[info exists earliest($name)]} {
-    return $earliest($name)
+if {[llength $block_pins]} {
+  set port     [$block findBTerm [lindex $clock_ports 0]]
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set root_x   [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $units}]
+  set block_top 0
+  foreach entry $block_pins {
+    set block_top [expr {max($block_top, [[[[lindex $entry 0] getInst] getBBox] yMax])}]
   }
-  set time ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    set output ""
-    foreach port {Y GCLK} {
-      set candidate [$inst findITerm $port]
-      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
-        set output [$candidate getNet]
-      }
-    }
-    if {$output ne "" && ![$master isBlock]} {
-      set below [earliest_sink $output]
-    } elseif {[$master getType] eq "BLOCK" && [$master getName] in $::block_masters} {
-      set below [expr {[clock_arrival [$inst getName]/[[$iterm getMTerm] getName]] + $block_insertion}]
-    } else {
-      set below [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-    if {$below ne "" && ($time eq "" || $below < $time)} {
-      set time $below
-    }
-  }
-  set earliest($name) $time
-  return $time
-}
+  set trunk_y [expr {double($block_top + [[$block getCoreArea] yMax]) / 2 / $units}]
 
-proc delay_buffers_to_remove {net offset target} {
-  set removed {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst   [$iterm getInst]
-    set output ""
-    foreach port {Y GCLK} {
-      set candidate [$inst findITerm $port]
-      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
-        set output [$candidate getNet]
-      }
-    }
-    if {$output eq "" || [[$inst getMaster] isBlock]} continue
-    set below $offset
-    if {[string match delaybuf_* [$inst getName]]} {
-      set step [expr {[clock_arrival [$inst getName]/Y] - [clock_arrival [$inst getName]/A]}]
-      set early [earliest_sink $output]
-      if {$early ne "" && $early - $offset - $step >= $target} {
-        lappend removed [$inst getName]
-        set below [expr {$offset + $step}]
-      }
-    }
-    lappend removed {*}[delay_buffers_to_remove $output $below $target]
-  }
-  return $removed
-}
+  set master    [[ord::get_db] findMaster $trunk_buffer]
+  set root_inst [odb::dbInst_create $block $master clk_trunk_root]
+  $root_inst setLocation [expr {round($root_x * $units)}] [expr {round($trunk_y * $units)}]
+  $root_inst setPlacementStatus PLACED
+  [$root_inst findITerm A] connect $port_net
+  set trunk_net [odb::dbNet_create $block clk_trunk]
+  $trunk_net setSigType CLOCK
+  [$root_inst findITerm Y] connect $trunk_net
 
-if {[info exists block_insertion]} {
+  set lengths {}
+  foreach entry $block_pins {
+    lassign [iterm_location [lindex $entry 0]] x y
+    lappend lengths [expr {abs(double($x) / $units - $root_x) + abs($trunk_y - double($y) / $units)}]
+  }
+  set stages [expr {int(ceil([tcl::mathfunc::max {*}$lengths] / $trunk_stage))}]
+
+  # Stages are placed from the port back to the root
+  set heads {}
+  foreach entry $block_pins length $lengths {
+    set pin [lindex $entry 0]
+    $pin connect $trunk_net
+    lassign [iterm_location $pin] pin_x pin_y
+    set pin_x [expr {double($pin_x) / $units}]
+    set load  $pin
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set along [expr {$length * ($stage - 0.5) / $stages}]
+      set across [expr {abs($pin_x - $root_x)}]
+      if {$along <= $across} {
+        set x [expr {$root_x + ($pin_x > $root_x ? $along : -$along)}]
+        set y $trunk_y
+      } else {
+        set x $pin_x
+        set y [expr {$trunk_y - ($along - $across)}]
+      }
+      insert_buffer -load_pins [get_pins [iterm_name $load]] -buffer_cell $trunk_buffer \
+        -location [list $x $y] -buffer_name clk_trunk
+      set load [[[driver_iterm [$load getNet]] getInst] findITerm A]
+    }
+    lappend heads $load
+  }
+
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set block_masters {}
-  set ports {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" || [$inst findITerm $block_clock_pin] eq "NULL"} continue
-    lappend block_masters [[$inst getMaster] getName]
-    lappend ports [clock_arrival [$inst getName]/$block_clock_pin]
-  }
-  set target [expr {[tcl::mathfunc::min {*}$ports] + $block_insertion}]
-  # The control tree is padded to the core tree below, so only the core
-  # clock, the first, is trimmed here
-  foreach port [lindex $clock_ports 0] {
-    set removed [delay_buffers_to_remove [[$block findBTerm $port] getNet] 0.0 $target]
-    if {[llength $removed]} {
-      remove_buffers {*}$removed
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach entry $block_pins {
+      lappend arrivals [pin_arrival [lindex $entry 0]]
     }
-    puts [format "cts: %d delay buffers taken out of the %s tree against %.1f ps" \
-      [llength $removed] $port $target]
-    array unset earliest
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set head   [[lindex $heads 0] getInst]
+    set step   [expr {[clock_arrival [$head getName]/Y] - [clock_arrival [$head getName]/A]}]
+    puts [format "cts: trunk pass %d, block ports at %s ps, stage %.1f ps" $pass \
+      [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $step]
+    set added 0
+    foreach entry $block_pins arrival $arrivals index [lsearch -all $block_pins *] {
+      set count [expr {int(round(($latest - $arrival) / $step))}]
+      for {set extra 0} {$extra < $count} {incr extra} {
+        set head [lindex $heads $index]
+        insert_buffer -load_pins [get_pins [iterm_name $head]] -buffer_cell $trunk_buffer \
+          -location [list $root_x $trunk_y] -buffer_name clk_trunk
+        lset heads $index [[[driver_iterm [$head getNet]] getInst] findITerm A]
+        incr added
+      }
+    }
+    if {!$added} break
+  }
+  detailed_placement
+}
+
+# ------------------------------------------------------------------
+#  Early branches padded
+# ------------------------------------------------------------------
+
+# Arrival at a sink, counting a hardened block's clock port with the
+# mean insertion delay of the block's registers
+proc sink_arrival {iterm} {
+  set arrival [clock_arrival [iterm_name $iterm]]
+  if {[info exists ::block_insertion] && [[$iterm getMTerm] getName] eq $::block_clock_pin
+      && ![dict exists $::sram_clock_pins [[[$iterm getInst] getMaster] getName]]} {
+    set arrival [expr {$arrival + $::block_insertion}]
+  }
+  return $arrival
+}
+
+# Earliest and latest sink below each net of a tree, bottom up
+proc subtree_spans {tree} {
+  set spans {}
+  foreach name [lreverse [dict keys $tree]] {
+    set node  [dict get $tree $name]
+    set times {}
+    foreach iterm [dict get $node sinks] {
+      lappend times [sink_arrival $iterm]
+    }
+    foreach child [dict get $node children] {
+      lappend times {*}[dict get $spans [$child getName]]
+    }
+    if {[llength $times]} {
+      dict set spans $name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    } else {
+      dict set spans $name {}
+    }
+  }
+  return $spans
+}
+
+# The tree builder balances its branches by levels and leaves the far
+# ones up to 60 ps late. Each branch whose sinks all come earlier than
+# the window below the latest sink gets buffers of its driver's kind
+# ahead of it, as many as keep its own latest sink inside the window.
+proc pad_branches {tree spans name target window} {
+  set node [dict get $tree $name]
+  set span [dict get $spans $name]
+  if {![llength $span]} {
+    return 0
+  }
+  lassign $span early late
+  if {$early >= $target - $window} {
+    return 0
+  }
+  if {[dict get $node parent] eq ""} {
+    set added 0
+    foreach child [dict get $node children] {
+      incr added [pad_branches $tree $spans [$child getName] $target $window]
+    }
+    return $added
+  }
+  # A gate is padded at its clock input, so that its enable is timed
+  # against the same edge as its registers
+  set driver [[driver_iterm [dict get $node net]] getInst]
+  set master [[$driver getMaster] getName]
+  set gate   [$driver findITerm CLK]
+  if {[$driver findITerm A] ne "NULL" && [$driver findITerm Y] ne "NULL"} {
+    set step [expr {[clock_arrival [$driver getName]/Y] - [clock_arrival [$driver getName]/A]}]
+  } else {
+    set master $::clock_balance_buffer
+    set step   $::clock_balance_step
+  }
+  set step  [expr {max($step, 5.0)}]
+  set count [expr {min(int(floor(($target - $late) / $step)), int(ceil(($target - $window - $early) / $step)))}]
+  if {$count >= 1} {
+    for {set index 0} {$index < $count} {incr index} {
+      if {$gate ne "NULL"} {
+        lassign [$driver getLocation] x y
+        insert_buffer -load_pins [get_pins [iterm_name $gate]] -buffer_cell $master \
+          -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]] \
+          -buffer_name clock_balance
+      } else {
+        insert_buffer -net $name -buffer_cell $master -buffer_name clock_balance
+      }
+    }
+    return $count
+  }
+  set added 0
+  foreach child [dict get $node children] {
+    incr added [pad_branches $tree $spans [$child getName] $target $window]
+  }
+  return $added
+}
+
+# The clock input buffers have taken the port nets' loads, so the roots
+# are found again
+if {[info exists clock_balance_window]} {
+  set_propagated_clock [all_clocks]
+  foreach port $clock_ports {
+    set root [[$block findBTerm $port] getNet]
+    for {set pass 1} {$pass <= 10} {incr pass} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set tree  [clock_tree $root]
+      set spans [subtree_spans $tree]
+      lassign [dict get $spans [$root getName]] early late
+      set added [pad_branches $tree $spans [$root getName] $late $clock_balance_window]
+      puts [format "cts: %s pass %d sinks %.1f to %.1f ps, %d buffers added" \
+        [$root getName] $pass $early $late $added]
+      if {!$added} break
+    }
   }
   detailed_placement
 }
