@@ -287,6 +287,22 @@ $(TOP)/final.png: $(call sum,$(TOP)/final.gds flow/lib/layout_picture.py)
 	  -rd stem=final > $(TOP)/logs/final_picture.log 2>&1
 
 # ------------------------------------------------------------------
+#  Power bumps
+# ------------------------------------------------------------------
+
+# Sign-off feeds the top at its bumps, which a committed file lists for
+# it. The file is written again from the top's floorplan here, and the
+# target fails if the two differ.
+.PHONY: bumps-top
+bumps-top: $(TOP)/floorplan.odb
+	@mkdir -p $(TOP)/logs
+	ODB=$(TOP)/floorplan.odb BUMPS=$(TOP)/cooma_kvg.bumps.toml $(OPENROAD) flow/lib/bumps.tcl \
+	  > $(TOP)/logs/bumps.log 2>&1 || { tail -20 $(TOP)/logs/bumps.log; exit 1; }
+	@diff -u signoff/cooma_kvg.bumps.toml $(TOP)/cooma_kvg.bumps.toml > $(TOP)/logs/bumps.diff \
+	  || { head -20 $(TOP)/logs/bumps.diff; \
+	       echo "signoff/cooma_kvg.bumps.toml differs from the bumps of $(TOP)/floorplan.odb"; exit 1; }
+
+# ------------------------------------------------------------------
 #  Checks and models
 # ------------------------------------------------------------------
 
@@ -320,7 +336,7 @@ CHECKS := $(BUILD)/checks
 # the project's own checks then run even when an earlier one fails, and
 # the target fails if any of them did.
 .PHONY: signoff own-checks
-signoff: gds-slice views-slice gds-top views-top
+signoff: gds-slice views-slice gds-top views-top bumps-top
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/failed
 	-$(MAKE) --no-print-directory signoff-level LEVEL=kvg_slice || touch $(CHECKS)/failed
@@ -339,7 +355,8 @@ signoff-level:
 
 FLAT_RUNS  := func-slow func-fast shift-slow shift-fast
 OWN_CHECKS := layout-kvg_slice layout-cooma_kvg scan-kvg_slice scan-cooma_kvg \
-              x-rtl x-netlist $(addprefix flat-,$(FLAT_RUNS)) clock-slow clock-fast
+              x-rtl x-netlist $(addprefix flat-,$(FLAT_RUNS)) clock-slow clock-fast \
+              $(addprefix budget-,$(FLAT_RUNS))
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -390,3 +407,24 @@ $(addprefix flat-,$(FLAT_RUNS)): flat-%:
 clock-slow clock-fast: clock-%:
 	$(call own_check,clock_$*,CORNER=$* TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) REPORT_DIR=$(CHECKS) \
 	  $(STA) checks/clock_table.tcl)
+
+# The routed slice alone against its committed port budgets
+.PHONY: $(addprefix budget-,$(FLAT_RUNS))
+$(addprefix budget-,$(FLAT_RUNS)): budget-%:
+	$(call own_check,budget_$*,MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  SLICE_DIR=$(SLICE) REPORT_DIR=$(CHECKS) $(OPENROAD) checks/budget_check.tcl)
+
+# ------------------------------------------------------------------
+#  Hand-off tables
+# ------------------------------------------------------------------
+
+# Port budgets of the slice from the routed flat block, written to
+# constraints/, and the array-edge pin order of the placed top, written
+# to doc/. SLICE_RUN and TOP_RUN name the runs in their headers.
+.PHONY: budgets pin-order
+budgets:
+	SLICE_DIR=$(SLICE) TOP_DIR=$(TOP) SLICE_RUN="$(SLICE_RUN)" TOP_RUN="$(TOP_RUN)" \
+	  OUT_DIR=$(CHECKS)/port_budget NUM_THREADS=$(NUM_THREADS) checks/port_budget/run
+
+pin-order:
+	DB=$(TOP)/placed.odb OUT=doc/pin_order.rst RUN="$(TOP_RUN)" $(OPENROAD) checks/pin_order.tcl

@@ -90,17 +90,24 @@ foreach slice $slices {
 #  SRAM clock pins
 # ------------------------------------------------------------------
 
+# A slice's eight SRAMs are four bank pairs, numbered 2 * kind + side
 set sram_pins {fakeram_256x64 {clk} fakeregfile_128x64 {wclk rclk}}
 set sram_names {fakeram_256x64 "page-number cache" fakeregfile_128x64 "destination table"}
+set pair_names {0 "key ping" 1 "key pong" 2 "value ping" 3 "value pong"}
 set sram_count 0
+set pair_count {}
 dict for {master names} $sram_pins {
   foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
     set inst  [get_full_name $cell]
     set where [level $inst]
     if {$where eq "top"} {
       set group "top [dict get $sram_names $master] ($master)"
+    } elseif {[regexp {/u_banks\.gen_pair\[([0-3])\]\.} $inst -> pair]} {
+      set group "$where SRAMs, pair $pair [dict get $pair_names $pair]"
+      dict incr pair_count "$where $pair"
     } else {
-      set group "$where SRAMs ($master)"
+      lappend faults "slice SRAM $inst is in no bank pair"
+      continue
     }
     foreach name $names {
       set pin [sta::find_pin $inst/$name]
@@ -118,6 +125,14 @@ dict for {master names} $sram_pins {
 # with its two clock pins each
 if {$sram_count != 38} {
   lappend faults "$sram_count SRAM clock pins found, not 38"
+}
+foreach slice $slices {
+  foreach pair {0 1 2 3} {
+    set count [expr {[dict exists $pair_count "$slice $pair"] ? [dict get $pair_count "$slice $pair"] : 0}]
+    if {$count != 2} {
+      lappend faults "bank pair $pair of $slice holds $count SRAMs, not 2"
+    }
+  }
 }
 
 # ------------------------------------------------------------------
@@ -296,6 +311,55 @@ foreach {name clock index} {core_insertion clk 3 control_insertion ctl_clk 3 cor
 }
 
 # ------------------------------------------------------------------
+#  Hold across the boundary
+# ------------------------------------------------------------------
+
+# Every port of a slice but its clock, as hierarchical pins
+set slice_inputs  {}
+set slice_outputs {}
+foreach pin [get_pins -of_objects [get_cells $slices]] {
+  if {[file tail [get_full_name $pin]] eq "clk"} continue
+  if {[get_property $pin direction] eq "input"} {
+    lappend slice_inputs $pin
+  } else {
+    lappend slice_outputs $pin
+  }
+}
+
+# The top's own registers and SRAMs start and end a crossing, and paths
+# from and to the top's ports are left out
+set top_sequential {}
+foreach cell [concat [all_registers] [get_cells -filter "ref_name =~ fake*"]] {
+  if {[level [get_full_name $cell]] eq "top"} {
+    lappend top_sequential $cell
+  }
+}
+
+set crossings {}
+foreach {direction ends} [list \
+    "top to slice" [list -from $top_sequential -through $slice_inputs] \
+    "slice to top" [list -through $slice_outputs -to $top_sequential]] {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min {*}$ends \
+                      -group_path_count 20 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set from  [expr {[level $start] eq "top" ? "top" : "slice"}]
+    set to    [expr {[level $end] eq "top" ? "top" : "slice"}]
+    if {"$from to $to" ne $direction || ![string is double -strict $slack] || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $start $end]
+    }
+  }
+  if {$worst eq ""} {
+    lappend faults "no hold path found $direction"
+    continue
+  }
+  dict set crossings $direction $worst
+}
+
+# ------------------------------------------------------------------
 #  Table
 # ------------------------------------------------------------------
 
@@ -318,7 +382,7 @@ foreach region {"centre region" "north channel" "south channel"} {
   }
 }
 set order {}
-foreach pattern {"* clock port" "* SRAMs *" "top * (*)" "top registers, centre*"
+foreach pattern {"* clock port" "* SRAMs*" "top * (*)" "top registers, centre*"
                  "top registers, north*" "top registers, south*" "top registers, *"
                  "u_slice* registers" "*"} {
   foreach group [lsort [dict keys $groups $pattern]] {
@@ -348,6 +412,18 @@ foreach {clock title} {clk "core domain, registers and SRAMs" ctl_clk "control d
     continue
   }
   lappend lines [format "%-46s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $title $clock {*}[statistics $times]]
+}
+
+lappend lines ""
+lappend lines [format "%-46s %8s  %s" "hold across the boundary, worst path" slack "start point, end point"]
+foreach direction {"top to slice" "slice to top"} {
+  if {![dict exists $crossings $direction]} {
+    lappend lines [format "%-46s %8s" $direction none]
+    continue
+  }
+  lassign [dict get $crossings $direction] slack start end
+  lappend lines [format "%-46s %8.1f  %s" $direction $slack $start]
+  lappend lines [format "%-46s %8s  %s" "" "" $end]
 }
 
 lappend lines ""

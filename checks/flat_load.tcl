@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/lib/kit.tcl
+source checks/annotation.tcl
 
 if {![info exists mode]} {
   set mode $::env(MODE)
@@ -117,73 +118,8 @@ if {[file exists $slice_spef]} {
   }
 }
 
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
 set annotation_file $report_dir/flat_annotation_${mode}_$corner.rpt
-set file [open $annotation_file w]
-puts -nonewline $file $annotation
-close $file
-
-# Drivers are listed one to a line, and loads of a partly annotated
-# driver below it with a deeper indent
-set section ""
-set counts  {}
-set drivers {unannotated {} partial {}}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
-    set section unannotated
-    dict set counts $section $count
-  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
-    set section partial
-    dict set counts $section $count
-  } elseif {$line eq "" || ($section eq "partial" && [string match "  *" $line])} {
-    continue
-  } elseif {$section ne "" && [string match " *" $line]} {
-    dict lappend drivers $section [string trim $line]
-  } else {
-    error "flat: line not understood in $annotation_file: $line"
-  }
-}
-foreach section {unannotated partial} {
-  if {![dict exists $counts $section] ||
-      [dict get $counts $section] != [llength [dict get $drivers $section]]} {
-    error "flat: $section drivers not counted in $annotation_file"
-  }
-}
-
-# The tree's dummy loads drive no net, and unused input ports and SRAM
-# output bits drive a net without loads. Neither has a wire to extract.
-proc load_count {net} {
-  set count 0
-  set pins [$net pin_iterator]
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} {
-      incr count
-    }
-  }
-  $pins finish
-  return $count
-}
-
-set unannotated 0
-set dangling    0
-foreach name [dict get $drivers unannotated] {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    error "flat: driver $name of $annotation_file not found"
-  }
-  set net [$pin net]
-  if {$net eq "NULL" && [$pin is_top_level_port]} {
-    set net [sta::find_net $name]
-  }
-  if {$net ne "NULL" && [load_count $net]} {
-    incr unannotated
-  } else {
-    incr dangling
-  }
-}
-set partial [dict get $counts partial]
+lassign [annotation_counts flat $annotation_file] unannotated partial dangling
 puts "flat: $unannotated drivers without parasitics, $partial partly annotated,\
   $dangling outputs without loads set aside"
 if {$unannotated || $partial} {
@@ -197,3 +133,11 @@ if {$unannotated || $partial} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable
+# is held at 1, which leaves every gated register untimed in shift. The
+# scan enable is left free there instead, so the scan and functional
+# paths of every register are both timed at the shift clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}

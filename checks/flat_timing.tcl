@@ -43,10 +43,11 @@ foreach {check side} {setup max hold min} {
 #  Unclocked registers
 # ------------------------------------------------------------------
 
-# A register that no clock reaches is not timed at all
+# A register that no rising clock edge reaches is not timed at all
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {![llength [get_property $pin clocks]] || $path eq "NULL" || $path eq ""} {
     incr unclocked
   }
 }

@@ -6,7 +6,8 @@
 #  Limits
 # ------------------------------------------------------------------
 
-set utilization_max  54.0
+set utilization_min  53.5
+set utilization_max  54.5
 set channel_max      10.0
 set hold_area_max    10.0
 set slvt_share_max   25.0
@@ -15,6 +16,12 @@ set partition    kvg_slice
 set top          cooma_kvg
 set slice_count  4
 set slvt_suffix  SL
+
+# South-edge pins of the top as committed, west to east
+set pin_order    doc/pin_order.rst
+if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
+  set pin_order $::env(PIN_ORDER)
+}
 
 # ------------------------------------------------------------------
 #  Report
@@ -189,10 +196,11 @@ if {$design eq $partition} {
   line [format "Standard cells, taps and macros take %.2f of %.2f um2 of core (%.2f x %.2f um)." \
     [expr {$cell_area + $tap_area + $macro_area}] $core_area [um [$core dx]] [um [$core dy]]]
   line ""
+  set held [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}]
   lappend results "utilization" [format "%.2f %%" $utilization] \
-    [format "at most %.0f %%" $utilization_max] [expr {$utilization <= $utilization_max}]
-  if {$utilization > $utilization_max} {
-    miss [format "utilization %.2f%%, above %.0f%%" $utilization $utilization_max]
+    [format "%.1f to %.1f %%" $utilization_min $utilization_max] $held
+  if {!$held} {
+    miss [format "utilization %.2f%%, outside %.1f%% to %.1f%%" $utilization $utilization_min $utilization_max]
   }
 }
 
@@ -275,6 +283,65 @@ if {$design eq $top} {
   line ""
   lappend results "widest channel" [format "%.3f um" [um [lindex $widest 1]]] \
     [format "at most %.0f um" $channel_max] [expr {[um [lindex $widest 1]] <= $channel_max}]
+}
+
+# ------------------------------------------------------------------
+#  Array-edge pin order
+# ------------------------------------------------------------------
+
+# Every south-edge pin must match its row of the committed table by
+# name, layer and x, in the same order
+if {$design eq $top} {
+  source checks/edge_pins.tcl
+  if {![file readable $pin_order]} {
+    stop "pin order table $pin_order cannot be read"
+  }
+  set file [open $pin_order]
+  set table {}
+  set rules 0
+  while {[gets $file text] >= 0} {
+    if {$text eq "" || [string match "..*" $text]} continue
+    if {[regexp {^=+( +=+)+$} $text]} {
+      incr rules
+      continue
+    }
+    if {$rules == 1 && [regexp {^Index +Pin +Layer +x \(um\)$} $text]} continue
+    if {$rules != 2 || ![regexp {^(\d+) +``(\S+)`` +(\S+) +(-?\d+\.\d{3})$} $text -> index name layer x] ||
+        $index != [llength $table] + 1} {
+      close $file
+      stop "line not understood in $pin_order: $text"
+    }
+    lappend table [list $name $layer $x]
+  }
+  close $file
+  if {$rules != 3 || ![llength $table]} {
+    stop "no complete table in $pin_order"
+  }
+
+  lassign [south_edge_pins $block] pins faults
+  foreach fault $faults {
+    miss "pin $fault"
+  }
+  set differences 0
+  set index 0
+  foreach placed $pins committed $table {
+    incr index
+    if {$placed eq $committed} continue
+    incr differences
+    if {$differences <= 10} {
+      set placed    [expr {$placed eq "" ? "nothing" : [join $placed " "]}]
+      set committed [expr {$committed eq "" ? "nothing" : [join $committed " "]}]
+      miss "south-edge pin $index is $placed, the table has $committed"
+    }
+  }
+  if {$differences > 10} {
+    miss "[expr {$differences - 10}] more south-edge pins differ from $pin_order"
+  }
+  line [format "%d south-edge pins placed, %d in %s, %d differ." \
+    [llength $pins] [llength $table] $pin_order $differences]
+  line ""
+  lappend results "south-edge pins" "$differences differ" "as committed" \
+    [expr {!$differences && ![llength $faults]}]
 }
 
 # ------------------------------------------------------------------

@@ -444,3 +444,21 @@ FLUSH while BUSY                                           SLVERR, ignored
 a read and a write of one register in one cycle            the read returns the older value
 error responses on consecutive beats or ctl_clk phases     every beat counted; the first address kept
 =========================================================  ============================================
+
+Array-edge pin order
+====================
+
+The block's south edge abuts the array, and its 1,634 pins there follow
+the array's column order with column 0 at the west end. Each operand bus
+lies under its own slice with lane 0 at the west, and the tile request
+and the AXI4 read port lie under the centre region between operand
+buses 1 and 2. All of them are on M5 at the die's south edge.
+
+The order is written by ``checks/pin_order.tcl`` from the placed top.
+``checks/layout_targets.tcl`` fails on any south-edge pin of a later
+placement whose name, layer or x differs from it.
+
+Every pin is listed below from west to east with its layer and the x of
+its centre, as placed in run T1.
+
+.. include:: pin_order.rst

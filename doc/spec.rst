@@ -477,9 +477,9 @@ register tree beside the registers that drive and capture them. A macro
 clock pin balanced on its own sits at another insertion delay than
 those registers, and the difference would fall on the SRAM paths. An
 SRAM clock pin loads a net like 50 register clock pins (25 fF), so each
-one gets its own buffer beside its pin edge, driven from the input of
-the nearest register leaf buffer, and sits about one buffer delay after
-the registers of that leaf.
+one gets its own buffer, placed beside the leaf buffer whose registers
+lie nearest its pin and driven from the same net, so that the SRAM
+arrives with those registers.
 
 Inside the slice, each clock gate is moved to the middle of its
 registers before the tree is built, and no leaf cluster is wider than
@@ -487,14 +487,30 @@ registers before the tree is built, and no leaf cluster is wider than
 the gates of the key stream beside their enable logic, up to 100 um
 from their registers, and their branches crossed the SRAM block late.
 
-At the top, the tree builder balances every branch to a slice port's
-latency plus the slice's latest sink, as the slice's Liberty view gives
-it, which puts the top's registers about 90 ps after the mean of the
-slices' registers. The clock script therefore takes its delay buffers
-out again, nearest the root first, wherever every sink below stays at or
-after the earliest slice port plus the slice's mean register insertion,
-which it reads from the routed slice's own clock report. The control
-tree is then padded toward the core registers' mean, up to 420 ps.
+The tree builder balances its branches by buffer levels, so branches
+that reach around the SRAM block (the north strip and the pin
+channels) arrive up to 60 ps after the rest. After the tree is built,
+the clock script pads every branch whose sinks all arrive more than
+25 ps before the latest sink, nearest the root first, with buffers of
+its driver's kind, as many as keep the branch inside that window. A
+branch behind a clock gate is padded ahead of the gate, so that the
+gate's enable is timed against the same edge as its registers. Any
+register that the tree builder left on an upper tree net moves to the
+nearest leaf of its domain first.
+
+At the top, the slice clock ports are left out of the tree builder's
+sinks, because it would take the slice's Liberty latency for a sink
+and pad every other branch to it. A trunk of its own runs from a buffer
+at the ``clk`` pin along the middle of the north channel and down to
+each slice port. Every branch of the trunk has the same number of
+BUFx12f stages, evenly spaced about 60 um apart, and the branches to
+the nearer slices take extra stages at their head until every port is
+within one stage delay (about 20 ps) of the latest. The top's own tree
+is then padded in the same way as the slice's, counting each slice port
+as a sink at its arrival plus the slice's mean register insertion,
+which the clock script reads from the routed slice's own clock report.
+The control tree is padded toward the core registers' mean, up to
+420 ps.
 
 Port delays at the block's pins count from the mean clock arrival at
 its own port registers (``at_mean_arrival`` in the constraints), not
@@ -577,7 +593,9 @@ Layer    Level    Use
 =======  =======  ==================================================================
 M1, M2   both     rails along every cell row
 M4       slice    supply pins of the SRAMs, the macros' own stripes
-M5       slice    straps over the SRAMs, joining their M4 stripes to M6
+M5       slice    straps every 2.7 um across the slice, every 2.7 um over the SRAMs
+                  (joining their M4 stripes to M6) and a pair beside each SRAM edge
+                  that faces rows
 M6       slice    straps across the slice, which are its supply pins
 M7       top      straps joining each slice's M6 pins and the top's lower layers
 M8       top      straps
@@ -600,6 +618,14 @@ total                                    3.0%        21
 
 For IR analysis each SRAM draws 2.5 mW, so the SRAMs of one slice draw
 20 mW and the top's own four SRAMs 10 mW.
+
+In the first routed slice the drop peaked at clock buffers at row ends
+beside the SRAM block, where the cell grid's M5 straps stop at the
+SRAMs' halo. There the M1 and M2 rails carried 6.2 of the 7.9 mV on
+VSS over about 4.4 um to the last strap. The M5 pitch is therefore
+halved to 2.7 um in the slice, and every SRAM edge that faces rows gets
+a strap pair just outside its halo. On the same cells the drop fell
+from 0.70% (VDD) and 1.12% (VSS) to 0.25% and 0.23%.
 
 Sizes
 =====

@@ -150,21 +150,50 @@ source flow/lib/taps.tcl
 
 connect_supplies
 cell_grid top $supply_layer
-add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
-add_pdn_stripe  -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
-add_pdn_stripe  -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
+
+# Upper straps. M8 and M9 carry no signals, so they are at the kit's
+# 2 um maximum width, 1 um apart as wide straps must be.
+set rail_width   0.544
+set rail_spacing 0.256
+set rail_pitch   10.8
+add_pdn_stripe  -grid top -layer M7 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch -offset 2.7
+add_pdn_stripe  -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 5.0
+add_pdn_stripe  -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 sram_grid centre_srams {fakeram_256x64 fakeregfile_128x64} $macro_halo
 
-# The slices' supply pins are their M6 straps, which the top's M7
-# straps cross
+# The slices' supply pins are their M6 straps, crossed by M7 straps of
+# their own grid. The drop analysis draws a slice's whole current at
+# the middle of each supply pin, so the M7 straps are shifted to put
+# one pair astride that line, and the M6 pins carry almost no current
+# sideways.
+set pin_middles {}
+foreach pin [$slice_master getMTerms] {
+  if {[$pin getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$pin getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    }
+  }
+}
+if {![llength $pin_middles]} {
+  error "floorplan: kvg_slice has no supply pins to align its M7 straps with"
+}
+set pin_middle [expr {[tcl::mathop::+ {*}$pin_middles] / [llength $pin_middles]}]
+set rail_offset [expr {fmod($pin_middle - ($rail_width + $rail_spacing) / 2, $rail_pitch)}]
+
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvg_slice
+add_pdn_stripe  -grid slices -layer M7 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
+  -offset $rail_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+
+puts [format "floorplan: slice M7 pairs astride x = %.3f in the slice" $pin_middle]
 
 # ------------------------------------------------------------------
 #  Save
