@@ -143,6 +143,19 @@ foreach bus {scan_in s_axil_aresetn s_axil_awvalid s_axil_awready s_axil_awaddr
 place_edge_ports $centre_north north $centre_x0 $centre_x1 $pin_layer
 
 # ------------------------------------------------------------------
+#  Ties
+# ------------------------------------------------------------------
+
+# Synthesis gives each constant one tie cell. In T1 one tie-low drove
+# 40 SRAM inputs and 9 port buffers from the north edge to the south
+# edge at 2.79 ns of slew, so every load gets a tie of its own.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell pin
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
+# ------------------------------------------------------------------
 #  Taps and power
 # ------------------------------------------------------------------
 

@@ -68,8 +68,11 @@ set clock_slew_limit 60
 #  Timing repair
 # ------------------------------------------------------------------
 
-set setup_margin  10
-set hold_margin   6
+# Routing took 19 ps of hold and 4 ps of setup from T1 after global
+# route, and the top's routed database is not repaired again, so the
+# repair before routing keeps that much in hand
+set setup_margin  15
+set hold_margin   20
 
 # On the routed database the repair reads extracted parasitics. Hold
 # keeps 8 ps past zero because flat timing reads a block's hold 4 to
