@@ -198,7 +198,7 @@ if {![llength $pin_middles]} {
 set pin_middle [expr {[tcl::mathop::+ {*}$pin_middles] / [llength $pin_middles]}]
 set rail_offset [expr {fmod($pin_middle - ($rail_width + $rail_spacing) / 2, $rail_pitch)}]
 
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvg_slice
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvg_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe  -grid slices -layer M7 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
   -offset $rail_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
