@@ -2,7 +2,7 @@
 #  cooma_kvg.toml    sign-off configuration of the top level
 # ------------------------------------------------------------------
 
-include = "signoff/cooma_kvg.limits.toml"
+include = ["signoff/cooma_kvg.limits.toml", "signoff/cooma_kvg.bumps.toml"]
 design  = "designs/cooma_kvg.json"
 
 # the flat top holds four slices of about 24,000 cells each
