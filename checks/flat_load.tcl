@@ -135,9 +135,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose test enable
-# is held at 1, which leaves every gated register untimed in shift. The
-# scan enable is left free there instead, so the scan and functional
-# paths of every register are both timed at the shift clock.
-if {$mode eq "shift"} {
+# is held at 1, which leaves every gated register untimed in shift. For
+# flat timing the scan enable is left free there instead, so the scan
+# and functional paths of every register are both timed at the shift
+# clock. The port budgets keep the slice's own case analysis.
+if {$mode eq "shift" && [info exists free_scan_enable]} {
   unset_case_analysis [get_ports scan_en]
 }

@@ -2,6 +2,7 @@
 #  flat_timing.tcl    flat setup and hold across both levels
 # ------------------------------------------------------------------
 
+set free_scan_enable 1
 source checks/flat_load.tcl
 
 set summary_file $report_dir/flat_${mode}_$corner.txt

@@ -13,7 +13,7 @@ specification.
 Placement and pins
 ==================
 
-The block is a rectangle of 651.24 x 159.30 um, long side south. The
+The block is a rectangle of 640.44 x 156.60 um, long side south. The
 operand buses, the tile request and the AXI4 read port are on the south
 edge in the array's column order, with column 0 at the west end, as
 listed below. Clocks, resets, AXI4-Lite and scan are on the north edge.

@@ -280,40 +280,39 @@ and read by ``kvg_csr`` as levels.
 Floorplan
 =========
 
-The block is a rectangle of 651.24 x 159.30 um (4.1:1) with its long
-side on the south edge, where it abuts the array. The four slices stand
-in one row with the centre region between slices 1 and 2, so each
-operand bus leaves the die straight under its own slice and the tile
-request and AXI4 read port leave under the centre region. The regions
-are listed below, as placed by the floorplan script.
+The block is a rectangle of 640.44 x 156.60 um (4.1:1, 100,293 um2)
+with its long side on the south edge, where it abuts the array. The
+four slices stand in one row with the centre region between slices 1
+and 2, so each operand bus leaves the die straight under its own slice
+and the tile request and AXI4 read port leave under the centre region.
+The regions are listed below, as placed by the floorplan script.
 
 ==================  ===================  ===============  ==============================================
 Region              x (um)               y (um)           Content
 ==================  ===================  ===============  ==============================================
-south channel       0 to 295.49,         0 to 4.86        port buffers of the operand buses, kept free
-                    355.54 to 651.24                      of other logic by soft placement blockages
-``u_slice0``        0.86 to 145.58       4.86 to 149.58   slice, R0
-channel             145.58 to 150.77     4.86 to 149.58   power, spare tracks
-``u_slice1``        150.77 to 295.49     4.86 to 149.58   slice, R0
-centre region       295.49 to 355.54     0 to 159.30      the four top SRAMs and most top logic, the
+south channel       0 to 290.20,         0 to 4.86        port buffers of the operand buses, kept free
+                    349.92 to 640.44                      of other logic by soft placement blockages
+``u_slice0``        0.86 to 142.88       4.86 to 146.88   slice, R0
+channel             142.88 to 148.18     4.86 to 146.88   power, spare tracks
+``u_slice1``        148.18 to 290.20     4.86 to 146.88   slice, R0
+centre region       290.20 to 349.92     0 to 156.60      the four top SRAMs and most top logic, the
                                                           AXI4 and tile-request input stage at the south
                                                           end, the clock roots and ``kvg_csr`` at the
                                                           north end
-``u_slice2``        355.54 to 500.26     4.86 to 149.58   slice, R0
-channel             500.26 to 505.01     4.86 to 149.58   power, spare tracks
-``u_slice3``        505.01 to 649.73     4.86 to 149.58   slice, R0
-north channel       0 to 295.49,         149.58 to        fan-out to the slices' north ports, repeaters,
-                    355.54 to 651.24     159.30           clock trunk
+``u_slice2``        349.92 to 491.94     4.86 to 146.88   slice, R0
+channel             491.94 to 497.23     4.86 to 146.88   power, spare tracks
+``u_slice3``        497.23 to 639.25     4.86 to 146.88   slice, R0
+north channel       0 to 290.20,         146.88 to        fan-out to the slices' north ports, repeaters,
+                    349.92 to 640.44     156.60           clock trunk
 ==================  ===================  ===============  ==============================================
 
-Every channel is at most 10 um wide: 0.86 and 1.51 um at the west and
-east die edges, 5.19 and 4.75 um between neighbouring slices, 4.86 um
-along the south edge and 9.72 um along the north edge. Slices sit on
-x steps of 0.432 um, common to the sites and the M5 tracks, so their
-pins fall on the top's tracks, which sets these small differences. The
-centre region holds macros 16.72 um wide and is not a channel. Its
-9,500 um2 take the four top SRAMs (1,966 um2) and most of the top's own
-cells.
+Every channel is at most 10 um wide: 0.86 and 1.19 um at the west and
+east die edges, 5.29 um between neighbouring slices, 4.86 um along the
+south edge and 9.72 um along the north edge. Slices sit on x steps of
+0.432 um, common to the sites and the M5 tracks, so their pins fall on
+the top's tracks, which sets these small differences. The centre region
+holds macros 16.72 um wide and is not a channel. Its 9,350 um2 take the
+four top SRAMs (1,966 um2) and most of the top's own cells.
 
 Slice area
 ----------
@@ -340,11 +339,12 @@ core at 54%                                            17,100
 =====================================================  ============
 
 The synthesized slice holds 4,347 um2 of cells with its scan flops. The
-clock tree, hold buffers and timing repair added 15% to that in the
-second routed run, so the floorplan script sizes the core for 1.20
-times the synthesized cells, which gives a core of 142.56 um square and
-an outline of 144.72 um with the core margin. The placed slice then
-fills 49.9% of its core and the routed slice 52%.
+clock tree, hold buffers and timing repair added 12.4% to that in the
+third routed run, so the floorplan script sizes the core for 1.13 times
+the synthesized cells, which gives a core of 140.40 um square. With a
+core margin of three rows (0.81 um) the outline is 142.02 um square
+(20,170 um2). The placed slice fills 51% of its core and the routed
+slice of run R4 54%.
 
 Staging banks
 -------------
@@ -366,7 +366,7 @@ block of eight SRAMs                               about 87 x 84
 =================================================  ===================
 
 A single row of four pairs would be 4 x 43.44 = 174 um wide and does not
-fit in the 142.56 um core. The transpose array, the converters and the skew
+fit in the 140.40 um core. The transpose array, the converters and the skew
 lines fill the south part of the core, next to the operand pins, and a
 strip of about 5 um between the banks and the north edge holds the
 ``stg_`` and ``tile_`` input registers.
@@ -425,7 +425,7 @@ operand bus 3             505.01 to 649.73     ``op3_*`` in the same order
 
 The 590 pins under the centre region fit on M5 at every second track
 (0.096 um), 56.6 um of its 60 um. The 261 pins of an operand bus are
-spread over their slice's 144.72 um, and the slice has its ``op_`` pins on
+spread over their slice's 142.02 um, and the slice has its ``op_`` pins on
 its south edge in the same order, so each bit runs straight south
 through the south channel.
 

@@ -1,0 +1,186 @@
+==========================
+Closure of both levels
+==========================
+
+.. sectnum::
+
+Runs
+====
+
+Run R4 took the slice from synthesis to GDS on the flow of commit
+f930b83, and run T2 took the top from synthesis to GDS around R4's
+views, on the flow of commit 5e8c7b5 and the commits after it that
+changed only the top's settings (listed in the top sections below). Both ran with ``make`` on eight threads in ``build/``, each level
+in one invocation from its synthesis on, so no stage was kept from an
+earlier run. The RTL is that of 9dea257. Before them, each change below
+was tried in a scratch folder on the databases of R3 and T1, and judged
+at the clock tree or global route.
+
+Slice outline
+=============
+
+The limits now hold the slice's outline at 20,300 um2 or less, the 54%
+outline for R3's 10,630 um2 of routed cells, taps and SRAMs. R3 grew
+its synthesized cells by 12.4% to routing (4,347 to 4,887 um2), so the
+floorplan script now sizes the core for 1.13 times the synthesized
+cells. That gives a core of 140.40 um square. A core margin of three
+rows (0.81 um) in place of four keeps the outline at 142.02 um
+(20,170 um2) with the core on the 0.54 um grid.
+
+Slice clock tree
+================
+
+R3's registers spread over 87.8 ps at global route, and its SRAM clock
+pins over 86.8 ps. The arrivals at every leaf net were traced to the
+root on R3's routed database at SS. Three causes were found.
+
+* The tree builder balances its branches by buffer levels. The leaves
+  around the SRAM block (the north strip, the pin channels and the east
+  side of the lower row) hang one level deeper than those south of it
+  and arrive 40 to 60 ps later (``clknet_leaf_29`` to
+  ``clknet_leaf_44`` at 300 to 313 ps against 240 to 270 ps).
+* Each SRAM buffer hung on the input of the leaf buffer nearest its pin,
+  but was placed beside the pin, so the upper net that fed the leaf ran
+  out to it. The pins of pair 2 hung on ``clknet_3_6_0_clk_regs``, a
+  third-level net whose leaves were 24 um away, and arrived at 339.7 ps.
+* The tree builder left single registers on third-level nets, up to
+  44 um from their driver.
+
+The clock script now moves each register on an upper net to the leaf of
+its domain with the nearest register, and hangs each SRAM buffer beside
+the leaf buffer of the nearest register, on that buffer's input net. It
+then pads every branch whose sinks all arrive more than 25 ps before the
+latest sink, nearest the root first, with buffers of the branch
+driver's kind, as many as keep the branch inside that window, and pads
+a gated branch ahead of its gate. Padding a branch below a gate had
+made the gate's enable paths 55 ps tighter, and an SRAM buffer on the
+leaf's own net had held that leaf's registers early, since the branch
+could not be padded without moving the SRAM past the window.
+
+The figures below are the slice's register and SRAM clock arrivals at
+global route, at SS.
+
+=========================================  ==========  ==========  ===========  ===========
+Slice tree, global route                   Reg. mean   Reg. max    Reg. spread  SRAM pins
+                                           (ps)        (ps)        (ps)         (ps)
+=========================================  ==========  ==========  ===========  ===========
+R3                                         297.4       355.2       87.8         289.3 to 376.1
+R4                                         333.7       360.9       54.6         328.8 to 365.9
+=========================================  ==========  ==========  ===========  ===========
+
+The padding adds 122 clock buffers (32 um2) and moves the mean
+insertion 36 ps later, while the latest sink stays where it was. After
+the tree, hold repair inserted 1,244 buffers against R3's 1,598.
+
+Slice power grid
+================
+
+R3 dropped 0.70% on VDD and 1.12% on VSS against the slice's 0.5%
+share. The grid was rebuilt on copies of R3's routed database and the
+sign-off's own IR scripts were run on them, which gave R3's figures
+exactly for R3's grid. The worst VSS point, 7.85 mV at
+``clkbuf_3_4_0_clk_regs`` (27.32, 105.30), split into 6.24 mV of M1
+and M2 rail, 1.17 mV in the M2 to M5 via stack and 0.34 mV above. Rows
+that end at the SRAM halo were 3 to 5 um from the last M5 strap, since
+the cell grid's straps stop at the halo.
+
+=================================================  ==========  ==========  ===============
+Slice grid on R3's cells                           VDD drop    VSS drop    M5 tracks taken
+=================================================  ==========  ==========  ===============
+R3: M5 every 5.4 um                                0.70%       1.12%       7.9%
+pairs at the outer SRAM edges only                 0.70%       0.85%       8.4%
+pairs at the pin channel edges only                0.61%       1.12%       8.9%
+pairs at every SRAM edge that faces rows           0.42%       0.45%       9.5%
+those pairs and M5 every 2.7 um (kept)             0.25%       0.23%       13.7%
+=================================================  ==========  ==========  ===============
+
+The flow keeps the last line. The pairs alone left 0.05% of margin on
+VSS, and the padded clock tree puts more buffers where the drop is.
+Global route of R3 used 10% of the M5 tracks.
+
+Top clock trunk
+===============
+
+The tree builder saw each slice clock port as one sink with the slice's
+Liberty latency, padded every other branch to it, and fed slice 3 49 ps
+after the other three in T1. The slice ports are now left out of its
+sinks, and the clock script builds a trunk of its own: a BUFx12f at the
+``clk`` pin, and one chain of evenly spaced BUFx12f stages to each port
+along the middle of the north channel, every chain with the same number
+of stages. The chains to the nearer slices then take extra stages at
+their head. On T1's placement the ports arrived at 177.0, 184.6, 175.9
+and 183.3 ps after three passes, within 8.7 ps. The top's own tree is
+then padded like the slice's, counting each slice port at its arrival
+plus the slice's mean register insertion. On T1's placement that put
+the top's registers at 416.3 to 445.2 ps, and hold repair after the
+tree inserted 1,648 buffers against T1's 4,491.
+
+Top power grid
+==============
+
+T1 dropped 3.53% on VDD and 3.42% on VSS against the top's 2.5% share,
+with the whole of every M9 strap taken as a source. Of the 24.7 mV at
+slice 0, 16.3 mV lay on the slice's own M6 pin strap, because the
+analysis draws a slice's current at the middle of each of its supply
+pins and the nearest M7 crossing was 4.4 um away, and 7.0 mV on M8,
+whose straps were 25 um apart. The top's cells in the centre region
+dropped 5.0 mV on M7 and 4.9 mV on M8.
+
+The slices now have an M7 grid of their own with one pair astride the
+middle of their M6 pins, and M8 and M9 are 2.0 um wide (the kit's
+widest) at pitches of 10.8 and 12.5 um. The specification feeds the
+top through bumps at a 50 um pitch for each rail, which sign-off had not
+been given. ``flow/lib/bumps.tcl`` now writes them from the floorplan
+into ``signoff/cooma_kvg.bumps.toml``, as points on every M9 strap of
+the bump's rail under a 16 um pad, on a 25 um checkerboard of both
+rails.
+
+=================================================  ==================  ==========  ==========
+Top grid on T1's cells                             Sources             VDD drop    VSS drop
+=================================================  ==================  ==========  ==========
+T1                                                 every M9 strap      3.53%       3.42%
+T1                                                 bumps               6.39%       5.70%
+slice M7 grid, M8 and M9 2 um wide (kept)          every M9 strap      1.30%       1.22%
+the same                                           bumps, pads over    1.54%       1.39%
+                                                   two straps
+the same                                           bumps, pads over    1.88%       1.67%
+                                                   one strap
+=================================================  ==================  ==========  ==========
+
+Slice result
+============
+
+R4 routed with no router violation after the repair on extracted
+parasitics (262 hold buffers, full route again). Its sign-off gave
+SIGNOFF PASS with 28 checks passed, slack, clocks and static drop among
+them (``signoff run signoff/kvg_slice.toml -j 4 --record``; the first
+run of it listed only the four pending rows of R3 as having nothing
+left under them, and they were removed). The figures below compare it
+with R3.
+
+=========================================  ==============  ==============
+Slice, routed                              R3              R4
+=========================================  ==============  ==============
+outline (um)                               144.72          142.02
+utilization (cells, taps, SRAMs)           52.27%          53.86%
+setup at SS, sign-off                      +15.7 ps        +17.6 ps
+hold at FF, sign-off                       +3.3 ps         +5.5 ps
+register clock spread at SS                87.3 ps         57.8 ps
+all clock sinks, spread at SS              114.0 ps        68.3 ps
+mean register insertion at SS              257.6 ps        294.8 ps
+port-register skew (sign-off)              53.7 ps, fail   33.6 ps
+clock skew (sign-off)                      not read        53.9 ps
+clock-pin slew at TT (sign-off)            140.9 ps, fail  43.4 ps
+static drop, worst rail (sign-off)         1.12%, fail     0.24%
+hold buffers, share of cell area           3.47%           2.74%
+SLVT share of cells                        10.8%           11.40%
+power at TT (sign-off)                     65.2 mW         65.8 mW
+=========================================  ==============  ==============
+
+The spread is read by the views script at SS on the routed database.
+The views script's own slew report at TT reads 69.0 ps on three SRAM
+clock pins, where each SRAM buffer (``BUFx4``) drives up to 20 um of
+wire from beside its leaf buffer to the pin, while sign-off's clock
+check, which passed, reads 43.4 ps as its worst clock-pin slew. Neither
+limits SRAM clock pins in the SDC, and a larger SRAM clock buffer would
+remove the difference.
