@@ -49,6 +49,20 @@ which the clock table of the hand-off gives once the clock tree is
 built. The budgets are 470 ps outside the block on the AXI4 read port,
 330 ps on the array edge and 1,040 ps on AXI4-Lite.
 
+Power
+=====
+
+The block has one supply, VDD at 0.7 V, and ground, VSS. Its supply
+pins are its own M9 straps, 2.0 um wide at a 12.5 um pitch across the
+whole die, over M8 straps of the same width at a 10.8 um pitch. No
+signal of the block uses M8 or M9. The chip's bumps are expected on
+those straps on a 25 um checkerboard of the two rails (50 um between
+bumps of one rail), with pads of about 16 um. Sign-off takes that bump
+pattern as its sources (``signoff/cooma_kvg.bumps.toml``, written from
+the floorplan by ``flow/lib/bumps.tcl``), so a package with fewer or
+narrower bumps must be analysed again. The static drop is shared as
+2.5% in the top and 0.5% in each slice.
+
 Resets
 ======
 
