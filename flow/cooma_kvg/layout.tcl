@@ -30,9 +30,11 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set move_clock_gates 0
 
 # The control tree shares no buffer with the core tree, and is padded
-# at its root toward the core registers' mean insertion delay, up to
-# its own limit of 420 ps
-set clock_followers {ctl_clk {clk 420}}
+# at its root toward the core registers' mean insertion delay. The
+# padding stops on the control registers' mean at placement, and T2's
+# latest control sink came out at 420.4 ps after routing against the
+# 420 ps limit, so the mean stops 20 ps short of it.
+set clock_followers {ctl_clk {clk 400}}
 
 # The slice clock ports are fed by a trunk of BUFx12f stages about
 # 60 um apart along the north channel, which take about 20 ps each
