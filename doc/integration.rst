@@ -152,8 +152,10 @@ in ``build/``. ``SLICE_DIR`` and ``TOP_DIR`` name other databases, and
 files. The script fails on a missing file, a figure line that it cannot
 read and a port that one level times and the other does not.
 
-The margin of each placement against the budget is given below for
-slice R3 in top T1, in ps, as late / early margin. The late margin is
+The committed budget files were written from slice R4 in top T2. The
+margin of each placement against the budget is given below for the
+earlier budgets of slice R3 in top T1, in ps, as late / early margin;
+the table of R4 in T2 was not kept when that build folder was lost. The late margin is
 the budget less the placement's latest figure, and the early margin is
 the placement's earliest figure less the budget. Each interface is shown
 at its worst bus, so a margin near 0 marks the placement that sets a
@@ -198,7 +200,9 @@ does not hold constant and that starts or ends no timed path, and on a
 port delay that is not in the generated form. ``BUDGET_TIGHTEN_PS``
 makes every budget harder by that many ps to test the check, and it
 cannot make one easier. Slice R3 against the budgets of R3 in T1 gives
-the results below.
+the results below. R4 against the budgets of R4 in T2 failed in all
+four runs as well, with the figures not kept; the check is listed as
+open.
 
 ==============  ==============  ============  ===============================================
 Mode, corner    Setup (ps)      Hold (ps)     Worst port group
@@ -244,7 +248,13 @@ path across the boundary each way. It fails when core skew is over
 and when a slice clock port, a bank pair or a crossing path is not
 found.
 
-An excerpt of the table at SS for slice R3 in top T1 follows. The bank
+For slice R4 in top T2 at SS, the slice clock ports arrive at 179.5,
+193.2, 181.3 and 188.7 ps, the latest core sink at 527.5 ps, and the
+core skew over both levels is 83.7 ps. The latest control sink is at
+420.4 ps, 0.4 ps over its limit. The worst hold across the boundary at
+FF is +22.6 ps from top to slice and +52.3 ps from slice to top, and
++96.5 ps and +109.1 ps at SS. The full table of that run was not kept,
+so the excerpt below is the earlier one of slice R3 in top T1, at SS. The bank
 pairs of slices 0 to 2 lie 53 to 61 ps before those of slice 3 with the
 same spread, and they are left out here with the top's smaller regions.
 
@@ -284,3 +294,27 @@ worst crossings at FF are +61.3 ps from the top's ``stg_data[411]_reg``
 to ``u_slice3/staged_data[27]_reg`` and +32.8 ps from
 ``u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg`` to
 ``u_tile_dispatch.credit_tile_q[3]_reg``.
+
+Open items
+==========
+
+The block is not signed off. The items below are open in the last
+routed pair, slice R4 and top T2, and each stands with its figure and
+cause in ``signoff/pending``.
+
+=====================================  =========================================
+Item                                   Figure
+=====================================  =========================================
+top setup at SS                        -7.06 ps on one path into the walker's
+                                       tag clock gate
+top data slew at SS                    150 pins over 320 ps in the north
+                                       channel, worst 0.566 ns
+top static drop on VSS                 2.91% against the top's 2.5% share
+flat hold at FF, func and shift        -1.7 ps and -1.1 ps
+flat hold at SS, shift                 -0.4 ps on two paths
+control-domain insertion delay         420.4 ps against 420 ps
+slice against its port budgets         fails in all four mode and corner runs
+=====================================  =========================================
+
+Until they are closed, the top's hand-off views from the committed flow
+carry its setup and slew misses.

@@ -459,6 +459,6 @@ The order is written by ``checks/pin_order.tcl`` from the placed top.
 placement whose name, layer or x differs from it.
 
 Every pin is listed below from west to east with its layer and the x of
-its centre, as placed in run T1.
+its centre, as placed in run T2.
 
 .. include:: pin_order.rst

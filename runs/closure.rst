@@ -184,3 +184,58 @@ wire from beside its leaf buffer to the pin, while sign-off's clock
 check, which passed, reads 43.4 ps as its worst clock-pin slew. Neither
 limits SRAM clock pins in the SDC, and a larger SRAM clock buffer would
 remove the difference.
+
+Top result
+==========
+
+T2 took the top from synthesis to GDS around R4's views. Its die is
+640.44 x 156.60 um (100,293 um2, within the 100,900 um2 goal), with the
+slices at x = 0.864, 148.176, 349.92 and 497.232 um and y = 4.86 um.
+Global route had no overflow, and the router left no violation. The
+table compares it with T1.
+
+=========================================  ==============  ==============
+Top, routed                                T1              T2
+=========================================  ==============  ==============
+setup at SS, sign-off (slice views)        +1.6 ps         -7.06 ps, 1 endpoint
+hold at FF, sign-off                       -20.7 ps        +1.7 ps
+data pins over 320 ps at SS                172             150
+worst data slew at SS                      2.79 ns         0.566 ns
+static drop, VDD / VSS                     3.53% / 3.42%   under 2.5% / 2.91%
+slice clock ports at SS, routed            183 to 232 ps   179.5 to 193.2 ps
+core skew, both levels (clock table, SS)   174.6 ps        83.7 ps
+core insertion, latest sink (SS)           590.7 ps        527.5 ps
+control insertion, latest sink (SS)        418.5 ps        420.4 ps
+power at TT (sign-off)                     not read        310.5 mW
+=========================================  ==============  ==============
+
+The setup miss is a single path from ``table_read_address[31]_reg`` to
+the enable of the walker's tag clock gate (``u_walker.u_tag_gate``).
+The enable of a clock gate is captured half a cycle early at its latch,
+and the path crosses the centre region from the address register to
+the gate.
+
+Every pin over the slew limit lies in the north channel, on the nets
+from the top's ``stg_data`` registers and their repeaters to the slices'
+staging ports. The repair before routing saw those nets on global-route
+parasitics, and detailed routing added the rest. The top's routed
+database is not repaired, for the reason given under the ECO below.
+
+The worst VSS point, 2.91% at (423.7, 148.0), lies in the north channel
+above slice 2, between two bumps of the rail. VDD passes.
+
+The control tree's latest sink is 0.4 ps over its 420 ps limit at SS,
+because the tree is padded at its root toward the core registers' mean
+insertion and stops only at the limit, with no margin for routing.
+
+Top ECO
+=======
+
+The repair on the top's routed database adds hold and slew buffers,
+which need new wires. Routing only the nets that it changed was tried
+on T1's routed database with the router's incremental mode, keeping
+every other wire. The router still took up every net of the top and
+routed it again, and left 4,080 violations after 10 iterations. The
+whole-block reroute of the first pass had left 7,269 after 8. The top
+therefore keeps its routed database unrepaired (``ECO_REPAIR`` 0), and
+its last misses are listed as open.

@@ -8,42 +8,52 @@ BF16, transposes key tiles and streams skewed 256-bit operands to the
 four column quarters of one systolic array. It is built in ASAP7 at
 1.06 GHz as one hardened partition, `kvg_slice`, placed four times, and
 the top level `cooma_kvg` with the walker, the read issuer, the return
-path and the control registers: 36 SRAMs and about 140,000 cells.
+path and the control registers: 36 SRAMs and about 129,000 cells at
+synthesis.
 
 ![Routed top level: four slices and the centre region](doc/images/cooma_kvg_routed.png)
 
-The picture is the routed top of run T1 (flow of commit 7dca325, RTL
-of 9dea257), drawn from its GDS by `flow/lib/layout_picture.py`.
+The picture is the routed top of run T2, drawn from its GDS by
+`flow/lib/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL
-to GDS (slice run R3, top run T1), `signoff run` has been run on both,
-and flat timing, the clock table and the project's own checks have run
-on the routed levels. The misses are listed in `signoff/pending` and in
-the table below. The RTL is frozen at commit 9dea257.
+The design is **not signed off**, and release 1.0 has not been made.
+The slice is signed off: run R4 (flow of commit f930b83) gave SIGNOFF
+PASS in `signoff run signoff/kvg_slice.toml`, and SIGNOFF PASS again
+with `--release`. The top is not: run T2 (flow of commit acb9c60,
+around R4's views) gave a setup miss, data slew misses and a static
+drop over its share, and the flat checks of T2 with R4 miss by a few
+picoseconds. Each miss stands in `signoff/pending` with its figure and
+cause, and `runs/closure.rst` is the record. The RTL is frozen at
+commit 9dea257.
 
-What passes: the bench with every figure at its goal, coverage (100% of
-lines and branches at both levels), mutants, equivalence, gate-level
-simulation, crossings, LVS, DRC, routing and the power grid at both
-levels; the slice's setup and hold after extraction; insertion delay of
-both domains; the layout targets (utilization, channels, hold buffers,
-Vt mix); the scan shift through all 20 chains and the four-state
-check on the RTL and the final netlists.
+R4 and T2 were built with `make` in one build folder, each level in one
+invocation from its synthesis on, and `signoff run` and the own checks
+were run on them by hand. `make signoff` from a clean checkout has not
+yet run to its end, so no figure below is a release figure. The top's
+control-tree padding was changed after T2 (commit d3320c2), and no
+routed run has tried that change yet.
 
-What is open, each with its cause in `signoff/pending`: the top's hold
-(-20.7 ps at FF) and data slew, because the repair after its routing
-could not be routed again; flat timing (setup -24.7 ps at SS on three
-port and boundary paths, hold -21.0 ps at FF); core skew of 174.6 ps
-against 100 ps; clock-pin slew at TT in both levels; the slice's port
-skew (53.7 ps against 47.15 ps); static IR drop at both levels. The
-records are in `runs/full-pass.rst`.
+What passes: the bench with every figure at its goal, coverage,
+mutants, equivalence, gate-level simulation, crossings, LVS, DRC,
+routing and the power grid at both levels; every check of the slice;
+the top's hold, clock and level checks; the layout targets, the scan
+shift through all 20 chains and the four-state check on the RTL and the
+final netlists; core skew and insertion over both levels.
+
+What is open: the top's setup (-7.06 ps, one path into the walker's tag
+clock gate) and data slew (150 pins in the north channel), because its
+routed database is not repaired; the top's static drop on VSS (2.91%
+against its 2.5% share); flat hold at FF (-1.7 ps in functional mode,
+-1.1 ps in shift) and at SS in shift (-0.4 ps); the control-domain
+insertion delay (420.4 ps against 420 ps).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure, with the run that made it. R3 and T1 ran the flow of commit
-7dca325 on the RTL of 9dea257.
+figure, with the run that made it. R4 ran the flow of commit f930b83
+and T2 that of commit acb9c60, both on the RTL of 9dea257.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,33 +62,42 @@ figure, with the run that made it. R3 and T1 ran the flow of commit
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% at both levels | CI, sign-off of R3 and T1 |
-| Mutants, top / slice | 26 of 30 and 14 of 20 caught | top 30 and 18, slice 28 and 20 | sign-off of R3 and T1 |
-| Slice cells | about 24,000 | 27,297 at synthesis | R3 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T1 |
-| Slice utilization | 54% | 52.3% routed | R3, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest | T1, `checks/layout_targets.tcl` |
-| Setup at SS, slice alone | slack at least 0 | +15.7 ps | R3, sign-off |
-| Hold at SS and FF, slice alone | slack at least 0 | +3.3 ps at FF | R3, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | +1.6 ps | T1, sign-off |
-| Hold at FF, top with slice views | slack at least 0 | **-20.7 ps**, 196 endpoints | T1, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | **-24.7 ps** (3) / +7,372.7 ps | T1 with R3, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | **-1.7 ps** (1) / +9.1 ps | T1 with R3 |
-| Flat hold at FF, func / shift | slack at least 0 | **-21.0 ps** (221) / **-10.2 ps** (12) | T1 with R3 |
-| Worst cross-boundary hold | slack at least 0 | +61.3 ps top to slice, +32.8 ps slice to top (FF) | T1 with R3 |
-| Insertion delay, core / control | at most 595 / 420 ps | 590.7 / 418.5 ps at SS | T1 with R3, `checks/clock_table.tcl` |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | **174.6 ps** at SS, 155.1 ps at FF | T1 with R3 |
-| Slice port-register skew | at most 47.15 ps | **53.7 ps** at SS | R3, sign-off |
-| Clock-pin slew at TT | at most 60 ps | **140.9 ps** slice (8 pins), **134.9 ps** top (1 pin) | R3, T1, sign-off |
-| Hold buffers | under 10% of cell area | slice 3.5%, top 9.4% | R3, T1 |
-| Vt mix, SLVT share | at most 25% | slice 10.8%, top 7.7% | R3, T1 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | **0.70% / 1.12%** slice, **3.53% / 3.42%** top (VDD / VSS) | R3, T1, sign-off |
+| Slice cells | about 24,000 | 27,297 at synthesis | R4 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T2 |
+| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R4 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T2 |
+| Slice utilization | 54% | 53.86% routed | R4, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T2 |
+| Setup at SS, slice alone | slack at least 0 | +17.6 ps | R4, sign-off |
+| Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R4, sign-off |
+| Setup at SS, top with slice views | slack at least 0 | **-7.06 ps**, 1 endpoint | T2, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | +1.7 ps | T2, sign-off |
+| Flat setup at SS, func | slack at least 0 | **-7.1 ps**, 1 endpoint | T2 with R4, `checks/flat_timing.tcl` |
+| Flat hold at FF, func / shift | slack at least 0 | **-1.7 ps** (1) / **-1.1 ps** (1) | T2 with R4 |
+| Flat hold at SS, shift | slack at least 0 | **-0.4 ps** (2) | T2 with R4 |
+| Worst cross-boundary hold | slack at least 0 | +22.6 ps top to slice, +52.3 ps slice to top (FF) | T2 with R4, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 527.5 / **420.4 ps** at SS | T2 with R4 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 83.7 ps at SS | T2 with R4 |
+| Slice clock ports | within 15 ps (plan) | 179.5 to 193.2 ps at SS | T2 with R4 |
+| Slice port-register skew | at most 47.15 ps | 33.6 ps | R4, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice; the top's check passed | R4, T2, sign-off |
+| Data slew at SS | at most 320 ps | slice met; **150 pins** of the top, worst 0.566 ns | R4, T2, sign-off |
+| Hold buffers | under 10% of cell area | slice 2.74%; the top's check passed | R4, T2 |
+| Vt mix, SLVT share | at most 25% | slice 11.40%; the top's check passed | R4, T2 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice; top VDD within, **VSS 2.91%** | R4, T2, sign-off with the bumps |
+| Power at TT | none | 65.8 mW a slice, 310.5 mW the top | R4, T2, sign-off |
 
 Figures in bold miss their target. The top's slack above is its own
 sign-off, which times the slices by their Liberty views, and the flat
-rows read both levels' netlists and parasitics. Clock-pin slew is not
-limited in the SDC, so the project's own per-corner slew check does not
-apply; the sign-off measures it at TT.
+rows read both levels' netlists and parasitics. Flat hold at SS in
+functional mode and flat setup in shift met their targets. The slice clock ports are held by the plan's
+clock budget, not by the specification. The figures for the top that
+read "passed" were not kept when their build folder was lost with its
+machine; the run record gives what was read.
+
+The slice's port-register skew, clock-pin slew and static drop, which
+missed in the first full pass (R3), are met in R4. The core skew has
+come from 174.6 ps in T1 with R3 to 83.7 ps.
 
 Mutants that survive the draws are unchanged from the earlier runs
 (top: the destination-table write enable and one `current_position`
@@ -91,16 +110,8 @@ compare). No test at the pins can catch them:
 | destination-table write enable stuck at 1 (top draw) | the extra writes repeat the last entry into its own tag, which is rewritten before its next use |
 | two `current_position` compares in the scale logic | whenever the current register is valid, the target is the position after it, so the compare never decides |
 
-The review case on the AXI4 output path (S6 in the design review) is
-measured by the flat run above: no AXI4 port is among its three setup
-misses at SS, which are the array-edge output `tile_req_ready` and two
-paths into slice 0.
-
 The cell counts are over plan at both levels with the function
 complete; the specification's section on sizes says where the cells go.
-`make signoff` was not run from a clean checkout in this pass: R3 and
-T1 were built stage by stage with `make` in one build folder, and the
-checks and `signoff run` were run on them as listed in the run record.
 
 ## Repository
 
