@@ -253,15 +253,17 @@ $(TOP)/grouted.odb: $(call sum,$(TOP)/cts.odb $(GRT_FLOW) $(TOP_SDC) $(TOP_LAYOU
 $(TOP)/routed.odb: $(call sum,$(TOP)/grouted.odb $(DRT_FLOW) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/detail_route.tcl,detail_route)
 
-# The last misses are repaired on extracted parasitics and routed again
-# The top's routed database passes through unrepaired. After its hold
-# and slew repair (673 and 18 buffers) the whole top was routed again,
-# and the router still had 7,269 violations after 8 iterations.
+# The top's routed database is not repaired with new buffers. After its
+# hold and slew repair (673 and 18 buffers) the whole top was routed
+# again, and the router still had 7,269 violations after 8 iterations.
+# Its last setup, hold and slew misses are taken by threshold swaps,
+# which change no wire.
 $(SETTINGS)/cooma_kvg.eco: SETTING = 0
 
-$(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) $(TOP_SDC) $(TOP_LAYOUT)) \
+$(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) flow/lib/timing_eco.tcl $(TOP_SDC) $(TOP_LAYOUT)) \
                 $(SETTINGS)/cooma_kvg.eco
 	$(call openroad_stage,cooma_kvg,flow/lib/eco_route.tcl,eco_route,ECO_REPAIR=0)
+	$(call openroad_stage,cooma_kvg,flow/lib/timing_eco.tcl,timing_eco)
 
 $(TOP_FINAL) &: $(call sum,$(TOP)/eco.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/finish.tcl,finish)

@@ -83,6 +83,10 @@ set hold_margin   6
 set eco_hold_margin  8
 set eco_slew_margin  10
 
+# Threshold swaps after routing aim 2 ps past zero on setup, since the
+# sign-off's slack can differ from the flow's by a few tenths
+set eco_setup_margin 2
+
 # ------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------
