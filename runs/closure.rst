@@ -239,3 +239,50 @@ routed it again, and left 4,080 violations after 10 iterations. The
 whole-block reroute of the first pass had left 7,269 after 8. The top
 therefore keeps its routed database unrepaired (``ECO_REPAIR`` 0), and
 its last misses are listed as open.
+
+Threshold swaps after routing
+-----------------------------
+
+An ECO that changes no wire is left: a cell swapped for its twin in
+another threshold flavour keeps its footprint and pin shapes. The top's
+ECO stage now runs ``flow/lib/timing_eco.tcl`` on its routed database
+and its extracted parasitics. Cells on the failing setup paths go one
+flavour faster, the drivers of pins over the slew limit likewise, and
+cells on hold paths under 8 ps one flavour slower. Each swap is kept
+only when its own endpoint gains and the worst slack of the other check
+stays above its floor, and the swaps are listed in
+``reports/timing_eco_swaps.rpt``.
+
+The stage was exercised on the slice's routed database of the clean
+rebuild below, before the slice's own ECO, with its setup target raised
+to 25 ps from the environment so that it had work to do. The figures
+are the stage's own, at SS for setup and slew and at FF for hold.
+
+=========================================  ==========  ==========
+Slice routed database, before its ECO      before      after swaps
+=========================================  ==========  ==========
+setup at SS                                +15.9 ps    +28.3 ps
+hold at FF                                 -7.0 ps     -3.4 ps
+pins over the slew limit at SS             4           0
+cells swapped                              --          113
+=========================================  ==========  ==========
+
+Hold gained less than setup, because most cells on the short hold paths
+were already of the slowest flavour. The stage has not yet run on a
+routed top.
+
+Static drop estimate on the placed top
+--------------------------------------
+
+To look for the cause of T2's VSS drop before the next routed top, the
+drop was estimated on a top placed around the abstract views of the
+clean rebuild's placed slice, with the sign-off's layer resistances, the
+bump points of ``signoff/cooma_kvg.bumps.toml``, each slice at R4's
+65.8 mW and each top SRAM at 2.5 mW, and the top's own cells at 37.3 mW
+spread by a vectorless power estimate. The worst points came out at the
+row ends beside the centre SRAMs, 23.7 mV (3.4%) on VSS and 23.3 mV on
+VDD, not in the north channel where T2's sign-off, with the workload's
+activity, found its worst point. The estimate therefore decided nothing,
+and no grid change followed from it. The centre region's rows end at
+the SRAM halos as the slice's did before its SRAM edge straps, which is
+the first thing to test against the next routed top.

@@ -13,13 +13,15 @@ file mkdir $out/reports
 
 # The targets can be raised from the environment to exercise the
 # stage on a database that already meets them
-set setup_target $eco_setup_margin
-set hold_target  $eco_hold_margin
 if {[info exists ::env(ECO_SETUP_TARGET_PS)]} {
   set setup_target $::env(ECO_SETUP_TARGET_PS)
+} else {
+  set setup_target $eco_setup_margin
 }
 if {[info exists ::env(ECO_HOLD_TARGET_PS)]} {
   set hold_target $::env(ECO_HOLD_TARGET_PS)
+} else {
+  set hold_target $eco_hold_margin
 }
 
 read_db $out/eco.odb
