@@ -47,3 +47,13 @@ set_input_delay  {*}$core_outside -max 2000 $core_in
 set_input_delay  {*}$core_outside -min 0    $core_in
 set_output_delay {*}$core_outside -max 2000 $core_out
 set_output_delay {*}$core_outside -min 0    $core_out
+
+# ------------------------------------------------------------------
+#  Transition limit
+# ------------------------------------------------------------------
+
+# The slices' timing views give their pins no transition limit, so
+# repair left the north-channel nets into them alone (single BUFx2
+# drivers 230 um from the pins of slices 0 and 3, at 500 ps at SS).
+# The kit's own cell limit is set on the whole top to cover those pins.
+set_max_transition 320 [current_design]
