@@ -274,15 +274,37 @@ routed top.
 Static drop estimate on the placed top
 --------------------------------------
 
-To look for the cause of T2's VSS drop before the next routed top, the
-drop was estimated on a top placed around the abstract views of the
+To find the cause of T2's VSS drop before the next routed top, the
+drop was estimated on tops placed around the abstract views of the
 clean rebuild's placed slice, with the sign-off's layer resistances, the
 bump points of ``signoff/cooma_kvg.bumps.toml``, each slice at R4's
 65.8 mW and each top SRAM at 2.5 mW, and the top's own cells at 37.3 mW
-spread by a vectorless power estimate. The worst points came out at the
-row ends beside the centre SRAMs, 23.7 mV (3.4%) on VSS and 23.3 mV on
-VDD, not in the north channel where T2's sign-off, with the workload's
-activity, found its worst point. The estimate therefore decided nothing,
-and no grid change followed from it. The centre region's rows end at
-the SRAM halos as the slice's did before its SRAM edge straps, which is
-the first thing to test against the next routed top.
+spread by a vectorless power estimate (the power of each untreed clock
+net given to its sinks). The estimate reads higher than sign-off, which
+uses the workload's activity, so only its differences between grids are
+used. On T2's grid, with the transition limit of the top's SDC, it put
+the worst VSS point in the lowest rows of the north channel above slice
+2, as T2's sign-off did, and the worst VDD point at a row end beside the
+centre SRAMs.
+
+In T2 the slices' grid kept the top's core grid 1 um away on every
+side. Above the slices the VSS M5 straps of the north channel then
+started at y = 148.5 um, 1.6 um above the slice, and the lowest rows
+drew their current along their rails. The halo is now 1 um only at the
+slices' east and west edges, where it was needed (PDN-0179), and 0
+above and below. Each centre SRAM edge that faces rows also gets an M5
+pair, as in the slice.
+
+=========================================  ==========  ==========  ==================
+Estimate on the placed top (mV at 0.7 V)   VSS worst   VDD worst   north channel
+                                                                   VSS / VDD
+=========================================  ==========  ==========  ==================
+T2's grid                                  28.3        20.8        28.3 / 17.7
+halo 0 above and below the slices          22.7        20.8        18.9 / 17.3
+the same and the SRAM edge pairs (kept)    18.9        18.5        17.2 / 14.7
+=========================================  ==========  ==========  ==================
+
+With both changes the worst point of both rails is the walker's tag
+clock gate in the centre region. The floorplan reported one missing M5
+to M6 via (PDN-0110) at the north-east corner of slice 2. No routed top
+has been built with the new grid yet.

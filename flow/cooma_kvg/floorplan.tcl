@@ -176,6 +176,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# Rows in the centre region end at the SRAM halos, as in the slice, so
+# each SRAM edge that faces rows gets its own M5 pair
+set edge_pairs [sram_edge_straps top {fakeram_256x64 fakeregfile_128x64} $macro_halo]
 sram_grid centre_srams {fakeram_256x64 fakeregfile_128x64} $macro_halo
 
 # The slices' supply pins are their M6 straps, crossed by M7 straps of
@@ -198,7 +201,12 @@ if {![llength $pin_middles]} {
 set pin_middle [expr {[tcl::mathop::+ {*}$pin_middles] / [llength $pin_middles]}]
 set rail_offset [expr {fmod($pin_middle - ($rail_width + $rail_spacing) / 2, $rail_pitch)}]
 
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvg_slice -halo {1.0 1.0 1.0 1.0}
+# The halo keeps the core grid out of the narrow strips between the
+# slices and the die's east and west edges, where it left M6 stubs
+# (PDN-0179). Above and below a slice it is 0: with 1 um there, the VSS
+# M5 straps of the north channel started 1.6 um above the slice and its
+# lowest rows drew their current along the rails (T2's worst VSS point).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvg_slice -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe  -grid slices -layer M7 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
   -offset $rail_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
@@ -207,6 +215,7 @@ add_pdn_connect -grid slices -layers {M7 M8}
 pdngen
 
 puts [format "floorplan: slice M7 pairs astride x = %.3f in the slice" $pin_middle]
+puts "floorplan: $edge_pairs M5 pairs beside the centre SRAMs"
 
 # ------------------------------------------------------------------
 #  Save
