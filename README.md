@@ -31,9 +31,17 @@ commit 9dea257.
 R4 and T2 were built with `make` in one build folder, each level in one
 invocation from its synthesis on, and `signoff run` and the own checks
 were run on them by hand. `make signoff` from a clean checkout has not
-yet run to its end, so no figure below is a release figure. The top's
-control-tree padding was changed after T2 (commit d3320c2), and no
-routed run has tried that change yet.
+yet run to its end, so no figure below is a release figure.
+
+The top's flow has changed since T2 at each open item's cause, and no
+routed top has been built with the changes yet: the top's SDC sets the
+kit's transition limit on the whole design, because the slices' timing
+views give their pins none; the ECO stage swaps threshold flavours on
+the routed database for the last setup, hold and slew misses; the grid
+reaches the north channel's lowest rows and the row ends beside the
+centre SRAMs; and the control tree's padding stops 20 ps short of its
+limit. `runs/closure.rst` gives the figures that each change was judged
+on.
 
 What passes: the bench with every figure at its goal, coverage,
 mutants, equivalence, gate-level simulation, crossings, LVS, DRC,
