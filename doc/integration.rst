@@ -200,9 +200,8 @@ does not hold constant and that starts or ends no timed path, and on a
 port delay that is not in the generated form. ``BUDGET_TIGHTEN_PS``
 makes every budget harder by that many ps to test the check, and it
 cannot make one easier. Slice R3 against the budgets of R3 in T1 gives
-the results below. R4 against the budgets of R4 in T2 failed in all
-four runs as well, with the figures not kept; the check is listed as
-open.
+the results below, followed by those of slice R5, the clean rebuild of
+R4, against the committed budgets of R4 in T2.
 
 ==============  ==============  ============  ===============================================
 Mode, corner    Setup (ps)      Hold (ps)     Worst port group
@@ -215,6 +214,17 @@ shift, FF       +7,528.7        -14.1 (20)    ``op_ready`` hold, the same three 
                                               timed
 ==============  ==============  ============  ===============================================
 
+==============  ==============  ============  ===============================================
+R5, mode        Setup (ps)      Hold (ps)     Worst port group
+==============  ==============  ============  ===============================================
+func, SS        -0.4 (1)        +20.6         ``scan_in`` setup
+func, FF        +138.6          -11.3 (4)     ``op_ready`` hold
+shift, SS       +7,392.7        +35.4         ``scan_in[3]``, ``scan_out[2]`` and
+                                              ``scan_out[3]`` not timed
+shift, FF       +7,524.2        -8.7 (4)      ``op_ready`` hold, the same three ports not
+                                              timed
+==============  ==============  ============  ===============================================
+
 Failing endpoints are in brackets. The staging-data miss comes from the
 bus budget of 641 ps, which bit 65 of slice 0 sets and which bits with
 longer paths inside the slice cannot meet. With a budget for each bit
@@ -224,7 +234,9 @@ about 26 ps there, because it launches the input from the late arrival
 of its reference register (10.8 ps), has no clock reconvergence credit
 across the boundary (5.3 ps), and applies the worse of the rising and
 falling budget to both edges. The ``op_ready`` hold miss is the flat
-hold miss at the ``op3_ready`` input into slice 3.
+hold miss at the ``op3_ready`` input into slice 3. In R5 the
+staging-data budget holds, and the one setup miss is at ``scan_in`` in
+functional mode, a bus again set by one bit.
 
 In scan shift the timer passes only a falling clock edge through the
 kit's clock gate (``ICGx1``). With the test enable held high, the
@@ -313,7 +325,8 @@ top static drop on VSS                 2.91% against the top's 2.5% share
 flat hold at FF, func and shift        -1.7 ps and -1.1 ps
 flat hold at SS, shift                 -0.4 ps on two paths
 control-domain insertion delay         420.4 ps against 420 ps
-slice against its port budgets         fails in all four mode and corner runs
+slice against its port budgets         setup -0.4 ps at SS, hold -11.3 ps at
+                                       FF, three scan ports untimed in shift
 =====================================  =========================================
 
 Until they are closed, the top's hand-off views from the committed flow

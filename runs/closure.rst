@@ -308,3 +308,19 @@ With both changes the worst point of both rails is the walker's tag
 clock gate in the centre region. The floorplan reported one missing M5
 to M6 via (PDN-0110) at the north-east corner of slice 2. No routed top
 has been built with the new grid yet.
+
+Clean rebuild
+=============
+
+The build folder of R4 and T2 was lost with its machine. ``make
+signoff`` was started in a fresh clone at commit cba73ea, on eight
+threads, and built the slice again as run R5. The slice's flow is the
+same as R4's, and R5 gave R4's figures exactly (setup +17.6 ps at SS,
+hold +5.5 ps at FF after its ECO). R5 took 2 hours 45 minutes from
+synthesis to its views, of which detailed routing took 64 minutes and
+the ECO's full reroute 66 minutes.
+
+When the run reached the top, it was stopped and started again in the
+same clone at commit 0445cee, which changes only the top's flow and
+constraints, so every slice stage was kept by its content sums. That
+top is run T3.
