@@ -317,8 +317,8 @@ signoff`` was started in a fresh clone at commit cba73ea, on eight
 threads, and built the slice again as run R5. The slice's flow is the
 same as R4's, and R5 gave R4's figures exactly (setup +17.6 ps at SS,
 hold +5.5 ps at FF after its ECO). R5 took 2 hours 45 minutes from
-synthesis to its views, of which detailed routing took 64 minutes and
-the ECO's full reroute 66 minutes.
+synthesis to its views, of which detailed routing took 80 minutes and
+the ECO's repair and full reroute 70 minutes.
 
 When the run reached the top, it was stopped and started again in the
 same clone at commit 0445cee, which changes only the top's flow and
