@@ -596,14 +596,18 @@ M4       slice    supply pins of the SRAMs, the macros' own stripes
 M5       slice    straps every 2.7 um across the slice, every 2.7 um over the SRAMs
                   (joining their M4 stripes to M6) and a pair beside each SRAM edge
                   that faces rows
+M5       top      straps every 5.4 um, up to the slices' north and south edges, and a
+                  pair beside each centre SRAM edge that faces rows
 M6       slice    straps across the slice, which are its supply pins
+M6       top      straps every 5.4 um in the channels and the centre region
 M7       top      straps joining each slice's M6 pins and the top's lower layers
 M8       top      straps
 M9       top      straps carrying the bumps
 =======  =======  ==================================================================
 
-Power enters through bumps on M9 at a 50 um pitch for each rail, about
-36 a rail over the die, and sign-off takes them as the source points.
+Power enters through bumps on M9 on a 25 um checkerboard of the two
+rails, 50 um apart within a rail and 75 a rail over the die, and
+sign-off takes them as the source points.
 The slice is fed at its M6 pins, which already sit at the top's drop, so
 the two drops add and the 3% limit on static drop is shared between the
 levels as below, at the typical corner of 0.7 V.
@@ -626,6 +630,13 @@ VSS over about 4.4 um to the last strap. The M5 pitch is therefore
 halved to 2.7 um in the slice, and every SRAM edge that faces rows gets
 a strap pair just outside its halo. On the same cells the drop fell
 from 0.70% (VDD) and 1.12% (VSS) to 0.25% and 0.23%.
+
+The top's worst VSS point in its second routed run (2.91%) lay in the
+lowest rows of the north channel, where the top's core grid was kept
+1 um away from the slices and the first VSS strap of the channel began
+1.6 um above the slice. The core grid now reaches the slices' north and
+south edges and keeps 1 um only at their east and west edges, and the
+centre SRAMs get the slice's edge pairs.
 
 Sizes
 =====
