@@ -316,7 +316,9 @@ The build folder of R4 and T2 was lost with its machine. ``make
 signoff`` was started in a fresh clone at commit cba73ea, on eight
 threads, and built the slice again as run R5. The slice's flow is the
 same as R4's, and R5 gave R4's figures exactly (setup +17.6 ps at SS,
-hold +5.5 ps at FF after its ECO). R5 took 2 hours 45 minutes from
+hold +5.5 ps at FF after its ECO), and its sign-off gave SIGNOFF PASS
+with 29 checks passed (``signoff run signoff/kvg_slice.toml -j 4``,
+run beside the top's build). R5 took 2 hours 45 minutes from
 synthesis to its views, of which detailed routing took 80 minutes and
 the ECO's repair and full reroute 70 minutes.
 

@@ -21,7 +21,8 @@ The picture is the routed top of run T2, drawn from its GDS by
 The design is **not signed off**, and release 1.0 has not been made.
 The slice is signed off: run R4 (flow of commit f930b83) gave SIGNOFF
 PASS in `signoff run signoff/kvg_slice.toml`, and SIGNOFF PASS again
-with `--release`. The top is not: run T2 (flow of commit acb9c60,
+with `--release`. Run R5 rebuilt it with `make` in a fresh clone, gave
+R4's figures exactly, and gave SIGNOFF PASS with 29 checks passed. The top is not: run T2 (flow of commit acb9c60,
 around R4's views) gave a setup miss, data slew misses and a static
 drop over its share, and the flat checks of T2 with R4 miss by a few
 picoseconds. Each miss stands in `signoff/pending` with its figure and
