@@ -71,6 +71,8 @@ and T2 that of commit acb9c60, both on the RTL of 9dea257.
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 | bench `+test=latency` |
+| Coverage, lines and branches | at least 90% | 100% and 100%, slice | R5, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | 93.3% / 100%, slice | R5, sign-off |
 | Slice cells | about 24,000 | 27,297 at synthesis | R4 |
 | Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T2 |
 | Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R4 |
