@@ -44,9 +44,11 @@ that phase.
 
 Every port delay of the block is counted from the mean arrival of its
 clock at the block's own port registers. The fabric and the array must
-therefore be clocked with the same insertion delay as those registers,
-which the clock table of the hand-off gives once the clock tree is
-built. The budgets are 470 ps outside the block on the AXI4 read port,
+therefore be clocked with the same insertion delay as those registers.
+In T3 with R5 the core registers and SRAMs arrive at 484.2 ps on
+average at SS and 324.4 ps at FF, and the control registers at
+393.1 ps at SS and 251.2 ps at FF, after the clock pins (clock table
+below). The budgets are 470 ps outside the block on the AXI4 read port,
 330 ps on the array edge and 1,040 ps on AXI4-Lite.
 
 Power
@@ -152,35 +154,34 @@ in ``build/``. ``SLICE_DIR`` and ``TOP_DIR`` name other databases, and
 files. The script fails on a missing file, a figure line that it cannot
 read and a port that one level times and the other does not.
 
-The committed budget files were written from slice R4 in top T2. The
-margin of each placement against the budget is given below for the
-earlier budgets of slice R3 in top T1, in ps, as late / early margin;
-the table of R4 in T2 was not kept when that build folder was lost. The late margin is
-the budget less the placement's latest figure, and the early margin is
-the placement's earliest figure less the budget. Each interface is shown
-at its worst bus, so a margin near 0 marks the placement that sets a
-budget.
+The committed budget files were written from slice R5 in top T3. The
+margin of each placement against the budget is given below, in ps, as
+late / early margin, from ``build/checks/port_budget/budget_margins.rst``
+of that run. The late margin is the budget less the placement's latest
+figure, and the early margin is the placement's earliest figure less
+the budget. Each interface is shown at its worst bus, so a margin near
+0 marks the placement that sets a budget.
 
 ================  =====  =============  =============  =============  =============
 Interface         Mode   u_slice0       u_slice1       u_slice2       u_slice3
 ================  =====  =============  =============  =============  =============
-Staging writes    func   0.1 / 42.2     55.3 / 0.2     49.6 / 0.9     31.5 / 0.3
-Tile commands     func   0.3 / 10.8     49.3 / 0.2     41.3 / 0.4     0.2 / 0.2
-Credits           func   114.2 / 96.5   306.3 / 0.2    178.0 / 47.1   0.1 / 212.5
-Operand stream    func   0.7 / 15.7     0.5 / 0.2      1.9 / 5.1      0.5 / 0.1
-Reset             func   0.5 / 29.1     50.1 / 0.8     24.6 / 20.4    11.2 / 20.7
-Scan              func   0.3 / 45.6     116.1 / 0.5    110.6 / 1.4    0.9 / 0.9
-Staging writes    shift  0.4 / 42.2     54.0 / 0.8     49.3 / 0.6     31.1 / 0.1
-Tile commands     shift  0.0 / 9.8      49.0 / 0.4     40.0 / 0.1     0.2 / 0.0
-Credits           shift  114.8 / 97.5   307.6 / 0.0    179.2 / 46.4   0.4 / 213.7
-Operand stream    shift  0.6 / 16.8     0.9 / 0.7      2.6 / 5.6      0.9 / 0.8
-Reset             shift  1.0 / 28.2     49.8 / 0.4     24.4 / 20.1    11.9 / 19.5
-Scan              shift  0.4 / 45.5     115.5 / 0.6    110.0 / 1.9    0.4 / 0.5
+Staging writes    func   0.1 / 48.2     97.3 / 0.4     108.8 / 0.1    6.0 / 9.3
+Tile commands     func   0.9 / 39.5     100.6 / 0.3    42.9 / 16.3    0.2 / 31.0
+Credits           func   57.3 / 75.6    223.3 / 0.3    134.5 / 26.5   0.1 / 104.9
+Operand stream    func   0.5 / 7.6      6.7 / 0.5      0.9 / 0.0      0.1 / 5.8
+Reset             func   71.3 / 65.3    175.4 / 0.4    91.6 / 56.9    0.1 / 109.2
+Scan              func   0.1 / 50.0     99.6 / 0.2     83.7 / 0.6     1.1 / 52.1
+Staging writes    shift  0.4 / 48.2     97.6 / 0.4     109.1 / 0.1    6.4 / 9.2
+Tile commands     shift  0.2 / 39.4     99.9 / 0.3     42.1 / 16.2    0.0 / 30.9
+Credits           shift  58.0 / 75.6    224.0 / 0.3    135.2 / 26.5   0.0 / 104.9
+Operand stream    shift  0.5 / 4.9      2.8 / 0.7      0.9 / 0.1      0.3 / 2.9
+Reset             shift  71.6 / 65.3    175.7 / 0.4    91.9 / 56.9    0.4 / 109.1
+Scan              shift  1.0 / 49.9     99.5 / 0.1     83.7 / 9.2     0.8 / 52.0
 ================  =====  =============  =============  =============  =============
 
 Every margin is at least 0, so each placement meets the budget. The
-late staging-write budget is set by slice 0, and the late credit budget
-by slice 3, whose clock port is 37 to 49 ps later than the others.
+late staging-write budget is set by slice 0, and the late tile, credit
+and reset budgets by slice 3.
 
 Several budgets are easier than the port entries of the slice's sign-off
 configuration, which ask for a minimum of at most 0 ps and a maximum of
@@ -200,8 +201,8 @@ does not hold constant and that starts or ends no timed path, and on a
 port delay that is not in the generated form. ``BUDGET_TIGHTEN_PS``
 makes every budget harder by that many ps to test the check, and it
 cannot make one easier. Slice R3 against the budgets of R3 in T1 gives
-the results below, followed by those of slice R5, the clean rebuild of
-R4, against the committed budgets of R4 in T2.
+the results below, followed by those of slice R5 against the committed
+budgets of R5 in T3.
 
 ==============  ==============  ============  ===============================================
 Mode, corner    Setup (ps)      Hold (ps)     Worst port group
@@ -217,11 +218,11 @@ shift, FF       +7,528.7        -14.1 (20)    ``op_ready`` hold, the same three 
 ==============  ==============  ============  ===============================================
 R5, mode        Setup (ps)      Hold (ps)     Worst port group
 ==============  ==============  ============  ===============================================
-func, SS        -0.4 (1)        +20.6         ``scan_in`` setup
-func, FF        +138.6          -11.3 (4)     ``op_ready`` hold
-shift, SS       +7,392.7        +35.4         ``scan_in[3]``, ``scan_out[2]`` and
+func, SS        +17.6           +20.6         none
+func, FF        +202.6          -11.3 (4)     ``op_ready`` hold
+shift, SS       +7,460.7        +35.4         ``scan_in[3]``, ``scan_out[2]`` and
                                               ``scan_out[3]`` not timed
-shift, FF       +7,524.2        -8.7 (4)      ``op_ready`` hold, the same three ports not
+shift, FF       +7,592.2        -5.7 (4)      ``op_ready`` hold, the same three ports not
                                               timed
 ==============  ==============  ============  ===============================================
 
@@ -234,9 +235,10 @@ about 26 ps there, because it launches the input from the late arrival
 of its reference register (10.8 ps), has no clock reconvergence credit
 across the boundary (5.3 ps), and applies the worse of the rising and
 falling budget to both edges. The ``op_ready`` hold miss is the flat
-hold miss at the ``op3_ready`` input into slice 3. In R5 the
-staging-data budget holds, and the one setup miss is at ``scan_in`` in
-functional mode, a bus again set by one bit.
+hold miss at the ``op3_ready`` input into slice 3. In R5 every setup
+budget holds. Its ``op_ready`` hold miss stands although flat hold
+passes in T3 with R5 (+1.2 ps at FF), so it is the slice alone's extra
+pessimism at that input, for the reasons above.
 
 In scan shift the timer passes only a falling clock edge through the
 kit's clock gate (``ICGx1``). With the test enable held high, the
@@ -260,74 +262,67 @@ path across the boundary each way. It fails when core skew is over
 and when a slice clock port, a bank pair or a crossing path is not
 found.
 
-For slice R4 in top T2 at SS, the slice clock ports arrive at 179.5,
-193.2, 181.3 and 188.7 ps, the latest core sink at 527.5 ps, and the
-core skew over both levels is 83.7 ps. The latest control sink is at
-420.4 ps, 0.4 ps over its limit. The worst hold across the boundary at
-FF is +22.6 ps from top to slice and +52.3 ps from slice to top, and
-+96.5 ps and +109.1 ps at SS. The full table of that run was not kept,
-so the excerpt below is the earlier one of slice R3 in top T1, at SS. The bank
-pairs of slices 0 to 2 lie 53 to 61 ps before those of slice 3 with the
-same spread, and they are left out here with the top's smaller regions.
+An excerpt of the table at SS for slice R5 in top T3 follows
+(``build/checks/clock_table.txt`` of that run). The bank pairs and
+registers of slices 1 to 3 lie within 10 ps of those of slice 0 with the
+same spread, and they are left out here.
 
 ::
 
     group                                          clock     sinks      min     mean      max   spread
-    u_slice0 clock port                            clk           1    183.1    183.1    183.1      0.0
-    u_slice1 clock port                            clk           1    187.4    187.4    187.4      0.0
-    u_slice2 clock port                            clk           1    194.8    194.8    194.8      0.0
-    u_slice3 clock port                            clk           1    232.0    232.0    232.0      0.0
-    u_slice3 SRAMs, pair 0 key ping                clk           2    550.7    550.9    551.2      0.6
-    u_slice3 SRAMs, pair 1 key pong                clk           2    572.5    573.3    574.2      1.7
-    u_slice3 SRAMs, pair 2 value ping              clk           2    590.6    590.7    590.7      0.1
-    u_slice3 SRAMs, pair 3 value pong              clk           2    506.9    507.0    507.0      0.2
-    top destination table (fakeregfile_128x64)     clk           4    505.6    506.9    508.0      2.4
-    top page-number cache (fakeram_256x64)         clk           2    518.2    518.8    519.4      1.1
-    top registers, centre region                   clk        5551    447.2    495.1    536.8     89.6
-    top registers, north channel                   clk         717    487.9    497.7    553.1     65.2
-    top control registers                          ctl_clk     208    411.7    415.2    418.5      6.8
+    u_slice0 clock port                            clk           1    191.5    191.5    191.5      0.0
+    u_slice1 clock port                            clk           1    194.4    194.4    194.4      0.0
+    u_slice2 clock port                            clk           1    184.9    184.9    184.9      0.0
+    u_slice3 clock port                            clk           1    193.1    193.1    193.1      0.0
+    u_slice0 SRAMs, pair 0 key ping                clk           2    480.3    503.6    526.9     46.6
+    u_slice0 SRAMs, pair 1 key pong                clk           2    505.1    505.5    505.9      0.8
+    u_slice0 SRAMs, pair 2 value ping              clk           2    483.3    485.5    487.6      4.3
+    u_slice0 SRAMs, pair 3 value pong              clk           2    502.9    502.9    502.9      0.0
+    top destination table (fakeregfile_128x64)     clk           4    462.7    463.6    464.2      1.4
+    top page-number cache (fakeram_256x64)         clk           2    450.5    452.3    454.2      3.7
+    top registers, centre region                   clk        5485    448.5    464.7    481.2     32.7
+    top registers, north channel                   clk         786    452.9    463.2    479.3     26.4
+    u_slice0 registers                             clk        6826    458.6    489.7    516.4     57.8
+    top control registers                          ctl_clk     208    389.8    393.1    395.9      6.2
 
-    core domain, registers and SRAMs               clk       33613    416.1    471.6    590.7    174.6
-    control domain, registers                      ctl_clk     208    411.7    415.2    418.5      6.8
+    core domain, registers and SRAMs               clk       33613    448.5    484.2    528.8     80.3
+    control domain, registers                      ctl_clk     208    389.8    393.1    395.9      6.2
 
     hold across the boundary, worst path              slack  start point, end point
-    top to slice                                      204.3  stg_data[369]_reg/QN
-                                                             u_slice2/staged_data[113]_reg/D
-    slice to top                                       75.9  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
+    top to slice                                       92.8  stg_data[128]_reg/QN
+                                                             u_slice1/staged_data[0]_reg/D
+    slice to top                                      112.1  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
                                                              u_tile_dispatch.credit_tile_q[3]_reg/D
 
     check                                             value    limit  result
-    core insertion                                    590.7      595  ok
-    control insertion                                 418.5      420  ok
-    core skew                                         174.6      100  FAIL
+    core insertion                                    528.8      595  ok
+    control insertion                                 395.9      420  ok
+    core skew                                          80.3      100  ok
 
-At FF the core skew is 155.1 ps and the latest sink is at 435.7 ps. The
-worst crossings at FF are +61.3 ps from the top's ``stg_data[411]_reg``
-to ``u_slice3/staged_data[27]_reg`` and +32.8 ps from
-``u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg`` to
-``u_tile_dispatch.credit_tile_q[3]_reg``.
+    result                                         PASS
+
+At FF the slice ports arrive at 119.9 to 133.6 ps, the latest core sink
+at 375.1 ps, and the core skew is 81.7 ps. The worst crossings at FF are
++21.1 ps from the top's ``stg_data[242]_reg`` into a slice and +53.4 ps from
+``u_slice1/u_read.gen_stream[0].u_stream.command_taken_reg`` to the
+top's tile dispatcher.
 
 Open items
 ==========
 
 The block is not signed off. The items below are open in the last
-routed pair, slice R4 and top T2, and each stands with its figure and
+routed pair, slice R5 and top T3, and each stands with its figure and
 cause in ``signoff/pending``.
 
 =====================================  =========================================
 Item                                   Figure
 =====================================  =========================================
-top setup at SS                        -7.06 ps on one path into the walker's
-                                       tag clock gate
-top data slew at SS                    150 pins over 320 ps in the north
-                                       channel, worst 0.566 ns
-top static drop on VSS                 2.91% against the top's 2.5% share
-flat hold at FF, func and shift        -1.7 ps and -1.1 ps
-flat hold at SS, shift                 -0.4 ps on two paths
-control-domain insertion delay         420.4 ps against 420 ps
-slice against its port budgets         setup -0.4 ps at SS, hold -11.3 ps at
-                                       FF, three scan ports untimed in shift
+top data slew at SS                    8 pins over 320 ps in the north channel
+                                       and at scan-enable pins, worst 0.386 ns
+flat hold at FF, shift                 -4.1 ps on three paths from ``scan_en``
+                                       into slice 0
+slice against its port budgets         hold -11.3 ps at FF on ``op_ready``,
+                                       three scan ports untimed in shift
 =====================================  =========================================
 
-Until they are closed, the top's hand-off views from the committed flow
-carry its setup and slew misses.
+Until they are closed, the top's hand-off views carry its slew misses.

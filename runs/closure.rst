@@ -326,3 +326,48 @@ When the run reached the top, it was stopped and started again in the
 same clone at commit 0445cee, which changes only the top's flow and
 constraints, so every slice stage was kept by its content sums. That
 top is run T3.
+
+Top T3
+------
+
+T3 ran the top's flow of commit 0445cee around R5 on eight threads: the
+transition limit in the top's SDC, the grid that reaches the slices'
+north and south edges with the centre SRAM edge pairs, the control tree
+padded to 400 ps and the threshold-swap ECO. Placement's repair now
+buffered the nets into the slices (969, 465 and 112 buffers in its three
+passes), the control tree stopped at a 389.4 ps mean, and hold repair
+inserted 4,137 buffers after the tree and 68 after global route. The
+router finished with no violation. The swaps changed 50 cells: 41
+slower on hold paths and 9 faster at slew misses.
+
+=========================================  ==============  ==============
+Top, routed                                T2              T3
+=========================================  ==============  ==============
+setup at SS, flow after routing            -7.1 ps         +13.7 ps
+hold at FF, flow after routing             -0.5 ps         +0.6 ps
+hold at FF, after the threshold swaps      --              +4.1 ps
+data pins over 320 ps at SS, sign-off      150             8
+worst data slew at SS, sign-off            0.566 ns        0.386 ns
+flat setup at SS, func                     -7.1 ps         +13.7 ps
+flat hold at FF, func / shift              -1.7 / -1.1 ps  +1.2 / -4.1 ps
+flat hold at SS, shift                     -0.4 ps         +3.0 ps
+slice clock ports at SS                    179.5 to 193.2  184.9 to 194.4 ps
+core skew, both levels, SS / FF            83.7 ps / --    80.3 / 81.7 ps
+core insertion, latest sink, SS            527.5 ps        528.8 ps
+control insertion, latest sink, SS         420.4 ps        395.9 ps
+worst hold across the boundary, FF         +22.6 ps        +21.1 ps top to
+                                                           slice, +53.4 ps
+                                                           slice to top
+hold buffers, share of cell area           --              7.09%
+SLVT share of cells                        --              7.96%
+=========================================  ==============  ==============
+
+The three flat hold misses in shift at FF run from the ``scan_en`` input
+to ``op_data[0]``, ``op_data[1]`` and the skid registers of slice 0.
+Every repair stage reads the functional constraints, where ``scan_en``
+is held at 0, so these paths are repaired nowhere. The eight pins over
+the slew limit are inputs of north-channel repeaters at y = 148 um
+(``place4066``, a BUFx3 at x = 164.9 um, is the worst at 386 ps) and
+scan-enable pins of some top registers, which global-route parasitics
+had put just under the limit; their drivers were already SLVT, so the
+swaps could not help them.

@@ -13,56 +13,50 @@ synthesis.
 
 ![Routed top level: four slices and the centre region](doc/images/cooma_kvg_routed.png)
 
-The picture is the routed top of run T2, drawn from its GDS by
+The picture is the routed top of run T3, drawn from its GDS by
 `flow/lib/layout_picture.py`.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The slice is signed off: run R4 (flow of commit f930b83) gave SIGNOFF
-PASS in `signoff run signoff/kvg_slice.toml`, and SIGNOFF PASS again
-with `--release`. Run R5 rebuilt it with `make` in a fresh clone, gave
-R4's figures exactly, and gave SIGNOFF PASS with 29 checks passed. The top is not: run T2 (flow of commit acb9c60,
-around R4's views) gave a setup miss, data slew misses and a static
-drop over its share, and the flat checks of T2 with R4 miss by a few
-picoseconds. Each miss stands in `signoff/pending` with its figure and
-cause, and `runs/closure.rst` is the record. The RTL is frozen at
-commit 9dea257.
+The slice is signed off: run R5, built with `make signoff` in a fresh
+clone, gave SIGNOFF PASS with 29 checks passed, as R4 had with the same
+flow. The top's run T3 (flow of commit 0445cee, around R5) meets its
+setup, hold, clock, static-drop, DRC and LVS targets, and misses on
+data slew at 8 pins. Flat timing of T3 with R5 passes in both modes at
+both corners but for three hold paths in scan shift at FF, and the
+slice alone does not yet meet its port budgets at FF. Each miss stands
+in `signoff/pending` with its figure and cause, and `runs/closure.rst`
+is the record. The RTL is frozen at commit 9dea257.
 
-R4 and T2 were built with `make` in one build folder, each level in one
-invocation from its synthesis on, and `signoff run` and the own checks
-were run on them by hand. `make signoff` from a clean checkout has not
-yet run to its end, so no figure below is a release figure.
+`make signoff` was started in a fresh clone at commit cba73ea, built R5
+and was started again at commit 0445cee when it reached the top, which
+kept every slice stage by its content sums and built T3. It was stopped
+when sign-off began, and the sign-off of each level and the project's
+own checks were then run on R5 and T3 by hand, with the same commands,
+side by side. The figures below are from those runs. They are not a
+release run, since no single `make signoff` ran to its end.
 
-The top's flow has changed since T2 at each open item's cause, and no
-routed top has been built with the changes yet: the top's SDC sets the
-kit's transition limit on the whole design, because the slices' timing
-views give their pins none; the ECO stage swaps threshold flavours on
-the routed database for the last setup, hold and slew misses; the grid
-reaches the north channel's lowest rows and the row ends beside the
-centre SRAMs; and the control tree's padding stops 20 ps short of its
-limit. `runs/closure.rst` gives the figures that each change was judged
-on.
-
-What passes: the bench with every figure at its goal, coverage,
-mutants, equivalence, gate-level simulation, crossings, LVS, DRC,
-routing and the power grid at both levels; every check of the slice;
-the top's hold, clock and level checks; the layout targets, the scan
+What passes at both levels: the bench with every figure at its goal,
+coverage, mutants, equivalence, gate-level simulation, crossings, LVS,
+DRC, routing, the power grid and static drop, setup and hold in both
+modes at every corner, the clock checks, the layout targets, the scan
 shift through all 20 chains and the four-state check on the RTL and the
-final netlists; core skew and insertion over both levels.
+final netlists; over both levels, core skew, insertion delay of both
+domains and flat timing but for the paths below.
 
-What is open: the top's setup (-7.06 ps, one path into the walker's tag
-clock gate) and data slew (150 pins in the north channel), because its
-routed database is not repaired; the top's static drop on VSS (2.91%
-against its 2.5% share); flat hold at FF (-1.7 ps in functional mode,
--1.1 ps in shift) and at SS in shift (-0.4 ps); the control-domain
-insertion delay (420.4 ps against 420 ps).
+What is open: data slew at 8 pins of the top at SS (worst 386 ps at a
+north-channel repeater); flat hold at FF in scan shift (-4.1 ps on three
+paths from `scan_en` into slice 0), since no repair stage reads the
+shift constraints; the slice alone against its port budgets (hold
+-11.3 ps at FF on `op_ready`, three scan ports untimed in shift).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure, with the run that made it. R4 ran the flow of commit f930b83
-and T2 that of commit acb9c60, both on the RTL of 9dea257.
+figure, with the run that made it. R5 ran the slice's flow of commit
+f930b83 and T3 the top's flow of commit 0445cee, both on the RTL of
+9dea257.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,44 +65,41 @@ and T2 that of commit acb9c60, both on the RTL of 9dea257.
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 | bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | 100% and 100%, slice | R5, sign-off |
-| Mutants caught, all modules / control | at least 85% / 70% | 93.3% / 100%, slice | R5, sign-off |
-| Slice cells | about 24,000 | 27,297 at synthesis | R4 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T2 |
-| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R4 |
-| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T2 |
-| Slice utilization | 54% | 53.86% routed | R4, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest (north channel) | T2 |
-| Setup at SS, slice alone | slack at least 0 | +17.6 ps | R4, sign-off |
-| Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R4, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | **-7.06 ps**, 1 endpoint | T2, sign-off |
-| Hold at SS and FF, top with slice views | slack at least 0 | +1.7 ps | T2, sign-off |
-| Flat setup at SS, func | slack at least 0 | **-7.1 ps**, 1 endpoint | T2 with R4, `checks/flat_timing.tcl` |
-| Flat hold at FF, func / shift | slack at least 0 | **-1.7 ps** (1) / **-1.1 ps** (1) | T2 with R4 |
-| Flat hold at SS, shift | slack at least 0 | **-0.4 ps** (2) | T2 with R4 |
-| Worst cross-boundary hold | slack at least 0 | +22.6 ps top to slice, +52.3 ps slice to top (FF) | T2 with R4, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 527.5 / **420.4 ps** at SS | T2 with R4 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 83.7 ps at SS | T2 with R4 |
-| Slice clock ports | within 15 ps (plan) | 179.5 to 193.2 ps at SS | T2 with R4 |
-| Slice port-register skew | at most 47.15 ps | 33.6 ps | R4, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice; the top's check passed | R4, T2, sign-off |
-| Data slew at SS | at most 320 ps | slice met; **150 pins** of the top, worst 0.566 ns | R4, T2, sign-off |
-| Hold buffers | under 10% of cell area | slice 2.74%; the top's check passed | R4, T2 |
-| Vt mix, SLVT share | at most 25% | slice 11.40%; the top's check passed | R4, T2 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice; top VDD within, **VSS 2.91%** | R4, T2, sign-off with the bumps |
-| Power at TT | none | 65.8 mW a slice, 310.5 mW the top | R4, T2, sign-off |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R5, T3, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | slice 93.3% / 100%, top 100% / 90% | R5, T3, sign-off |
+| Slice cells | about 24,000 | 27,297 at synthesis | R5 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T3 |
+| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R5 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T3 |
+| Slice utilization | 54% | 53.86% routed | R5, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T3, `checks/layout_targets.tcl` |
+| Setup at SS, slice alone | slack at least 0 | +17.6 ps | R5, sign-off |
+| Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R5, sign-off |
+| Setup at SS, top with slice views | slack at least 0 | +13.7 ps | T3, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | +1.0 ps | T3, sign-off |
+| Flat setup at SS, func / shift | slack at least 0 | +13.7 ps / +4,733.6 ps | T3 with R5, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +9.6 ps / +3.0 ps | T3 with R5 |
+| Flat hold at FF, func / shift | slack at least 0 | +1.2 ps / **-4.1 ps** (3) | T3 with R5 |
+| Worst cross-boundary hold | slack at least 0 | +21.1 ps top to slice, +53.4 ps slice to top (FF) | T3 with R5, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 528.8 / 395.9 ps at SS | T3 with R5 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 80.3 ps at SS, 81.7 ps at FF | T3 with R5 |
+| Slice port-register skew | at most 47.15 ps | 33.6 ps | R5, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice, 20.2 ps top | R5, T3, sign-off |
+| Data slew at SS | at most 320 ps | slice met; **8 pins** of the top, worst 386 ps | R5, T3, sign-off |
+| Hold buffers | under 10% of cell area | slice 2.74%, top 7.09% | R5, T3, `checks/layout_targets.tcl` |
+| Vt mix, SLVT share | at most 25% | slice 11.40%, top 7.96% | R5, T3 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice, 1.75% top | R5, T3, sign-off with the bumps |
+| Power at TT, workload | none | 65.8 mW a slice, 310.9 mW in all | R5, T3, sign-off |
 
 Figures in bold miss their target. The top's slack above is its own
 sign-off, which times the slices by their Liberty views, and the flat
-rows read both levels' netlists and parasitics. Flat hold at SS in
-functional mode and flat setup in shift met their targets. The slice clock ports are held by the plan's
-clock budget, not by the specification. The figures for the top that
-read "passed" were not kept when their build folder was lost with its
-machine; the run record gives what was read.
+rows read both levels' netlists and parasitics. The top's static drop
+counts each slice at the 65.8 mW of its own run.
 
-The slice's port-register skew, clock-pin slew and static drop, which
-missed in the first full pass (R3), are met in R4. The core skew has
-come from 174.6 ps in T1 with R3 to 83.7 ps.
+From T2 to T3 the top's setup went from -7.06 to +13.7 ps, its pins
+over the slew limit from 150 to 8, its worst VSS drop from 2.91% to
+1.75% and its control insertion from 420.4 to 395.9 ps, each after a
+change at the cause that `runs/closure.rst` records.
 
 Mutants that survive the draws are unchanged from the earlier runs
 (top: the destination-table write enable and one `current_position`
