@@ -120,10 +120,9 @@ The first review found the faults below.
      - Core insertion is aimed at about 400 ps (170 ps to the slice
        port, 230 ps inside). Hold repair pads the bits that cross.
      - Flat timing, hold between ``ctl_clk`` and ``clk``, both corners,
-       and the insertion-delay report; run on T2 with R4: core 527.5 ps
-       and control 420.4 ps at SS, 0.4 ps over the control limit (listed
-       as open), and no hold miss among the reported worst paths crosses
-       between the clocks (run record of the closure)
+       and the insertion-delay report; run on T3 with R5: core 528.8 ps
+       and control 395.9 ps at SS, and no hold miss crosses between the
+       clocks (run record of the closure)
 
 The passes also checked the following and found them sound:
 
@@ -215,9 +214,9 @@ judged partly wrong, and the table gives the reason.
        integrator delivers the clocks of the fabric and the array with
        that latency, as the clock table of the hand-off states. The tree
        stays aimed at about 400 ps, within the 595 ps limit.
-     - Flat timing of the routed design at both corners; run on T2
-       with R4: no AXI4 port is among the setup misses at SS (run record
-       of the closure)
+     - Flat timing of the routed design at both corners; run on T3
+       with R5: setup is met at SS in both modes (run record of the
+       closure)
 
 The bench runs named in the two tables run in CI. The layout runs were
 first made in the first full pass of both levels, whose run record gives
