@@ -371,3 +371,9 @@ the slew limit are inputs of north-channel repeaters at y = 148 um
 scan-enable pins of some top registers, which global-route parasitics
 had put just under the limit; their drivers were already SLVT, so the
 swaps could not help them.
+
+T3's sign-off (``signoff run signoff/cooma_kvg.toml -j 6 --record``, with
+R5's own sign-off report beside it) gave SIGNOFF OPEN: 28 checks passed
+and the electrical check open on the slew rows above. A first sign-off
+run in the clone, without the slice's report, counted the slices at no
+power and failed its level check, so its drop figure was not used.

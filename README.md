@@ -23,7 +23,8 @@ The slice is signed off: run R5, built with `make signoff` in a fresh
 clone, gave SIGNOFF PASS with 29 checks passed, as R4 had with the same
 flow. The top's run T3 (flow of commit 0445cee, around R5) meets its
 setup, hold, clock, static-drop, DRC and LVS targets, and misses on
-data slew at 8 pins. Flat timing of T3 with R5 passes in both modes at
+data slew at 8 pins: its sign-off gave SIGNOFF OPEN with 28 checks
+passed and only the electrical check open. Flat timing of T3 with R5 passes in both modes at
 both corners but for three hold paths in scan shift at FF, and the
 slice alone does not yet meet its port budgets at FF. Each miss stands
 in `signoff/pending` with its figure and cause, and `runs/closure.rst`
