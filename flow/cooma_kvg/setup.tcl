@@ -63,3 +63,22 @@ set strap_pitch    5.4
 # ------------------------------------------------------------------
 
 set place_density 0.60
+
+# ------------------------------------------------------------------
+#  Electrical repair
+# ------------------------------------------------------------------
+
+# Long nets through the north channel run mostly on M2, and extraction
+# read their slews up to 65% above the global-route estimate. In T3 the
+# eight pins over 320 ps were all on nets of 130 to 185 um with one
+# BUFx2 or BUFx3 driver. Repair splits every net over 120 um and aims
+# 15% under the limit.
+set repair_options {-max_wire_length 120 -slew_margin 15}
+
+# The functional constraints hold the scan enable at 0, so no repair
+# saw its paths, and flat timing in shift missed hold by 4.1 ps at three
+# top registers in T3. Repair after the tree times it for hold. Timed
+# for setup at the core clock as well, its paths to 2,629 registers
+# missed by up to 22 ps at global route and took the setup repair from
+# the real paths.
+set repair_scan_enable 1

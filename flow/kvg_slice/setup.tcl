@@ -51,6 +51,16 @@ set supply_layer   M6
 set strap_pitch    2.7
 
 # ------------------------------------------------------------------
+#  Electrical repair
+# ------------------------------------------------------------------
+
+# The tool's own wire lengths and slew target serve the slice, and its
+# scan-enable paths passed flat timing in shift (T3 with R5), so repair
+# keeps the enable at its functional value
+set repair_options     {}
+set repair_scan_enable 0
+
+# ------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------
 

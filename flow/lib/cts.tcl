@@ -581,6 +581,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
+# A design can ask for its scan enable to be timed as a data input, so
+# that hold repair sees it. Its setup is judged at the shift clock, in
+# flat timing, so here it is held out of setup.
+if {$repair_scan_enable} {
+  unset_case_analysis [get_ports $scan_enable]
+  set_false_path -setup -from [get_ports $scan_enable]
+}
 estimate_parasitics -placement
 
 report_slacks cts_built $out/reports/cts_built_slack.rpt
@@ -591,7 +598,7 @@ report_cts -out_file $out/reports/cts_tree.rpt
 #  Repair
 # ------------------------------------------------------------------
 
-repair_design
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -17,6 +17,13 @@ source $rc_script
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
+# A design can ask for its scan enable to be timed as a data input, so
+# that hold repair sees it. Its setup is judged at the shift clock, in
+# flat timing, so here it is held out of setup.
+if {$repair_scan_enable} {
+  unset_case_analysis [get_ports $scan_enable]
+  set_false_path -setup -from [get_ports $scan_enable]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------
@@ -43,7 +50,7 @@ report_slacks grt_routed $out/reports/grt_routed_slack.rpt
 
 # Only the nets that the repair and the legalizer change are routed again
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

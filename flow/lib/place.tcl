@@ -39,7 +39,7 @@ global_placement -timing_driven -density $place_density \
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design {*}$repair_options
 set_case_analysis 0 [get_ports $scan_enable]
 
 # ------------------------------------------------------------------

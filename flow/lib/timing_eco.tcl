@@ -31,6 +31,13 @@ foreach corner $session_corners {
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
+# A design can ask for its scan enable to be timed as a data input, so
+# that hold repair sees it. Its setup is judged at the shift clock, in
+# flat timing, so here it is held out of setup.
+if {$repair_scan_enable} {
+  unset_case_analysis [get_ports $scan_enable]
+  set_false_path -setup -from [get_ports $scan_enable]
+}
 report_slacks timing_eco_before $out/reports/timing_eco_before.rpt
 
 set block [ord::get_db_block]
