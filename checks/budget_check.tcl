@@ -59,6 +59,12 @@ set ::clock_tree_built 1
 read_sdc $applied_sdc
 set_propagated_clock [all_clocks]
 
+# The test enable is left free in scan shift, as where the budgets were
+# taken, so that the registers behind clock gates are timed
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # A slack of about 1e30 means that the timer found no path
 proc measured {value} {
   expr {[string is double -strict $value] && abs($value) < 1e6}

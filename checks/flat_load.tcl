@@ -138,7 +138,7 @@ set_propagated_clock [all_clocks]
 # is held at 1, which leaves every gated register untimed in shift. For
 # flat timing the scan enable is left free there instead, so the scan
 # and functional paths of every register are both timed at the shift
-# clock. The port budgets keep the slice's own case analysis.
+# clock. The port budgets are taken and checked the same way.
 if {$mode eq "shift" && [info exists free_scan_enable]} {
   unset_case_analysis [get_ports scan_en]
 }

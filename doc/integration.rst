@@ -135,18 +135,29 @@ FF.
 
 The budgets are taken from the routed block, both levels linked flat
 with their extracted parasitics, in each mode at SS and FF. For every
-port bit of each placement, the arrival of an input or the required
-time of an output is read at the first cell inside the slice and
-counted from that placement's own mean register clock arrival, midway
-between early and late. A hierarchical pin has no timing node, so the
-slice alone is then timed with every port at zero delay, and the
-difference moves each figure to the port. A buffer or inverter at a
-port is read at its far side, because its delay depends on the slew
-that the other level gives it. Bit 65 of ``stg_data``, for example,
-reaches slice 0 over 60 fF of north-channel wire with 385 ps of slew,
-and the slice's first buffer on it takes 427 ps at SS. A bus takes the
-worst of its bits over the four placements and both corners, rounded
-away from the slice to the picosecond.
+port bit of each placement, the worst setup and hold slack of each edge
+is read at the first cell inside the slice. A hierarchical pin has no
+timing node, so the slice alone is then timed with every port at a
+budget of zero from the reference register that the budget file names,
+and read at the same cells. A late budget is the slack alone less the
+flat slack, and an early budget the flat slack less the slack alone.
+The slice alone against its budgets therefore has at each port at most
+the slack that the flat block has there. The budget carries what the
+slice alone cannot see: the wire and slew that the top gives the port,
+the top's part of the clock tree with its variation, and the early or
+late clock of the reference register (the register nearest the mean),
+from which the timer counts a budget and which lies 24 ps either side
+of the mean at SS. A buffer or inverter at a port is read at its far
+side, because its delay depends on the slew that the other level gives
+it. A bus takes the worst of its bits over the four placements and both
+corners, rounded away from the slice to the picosecond.
+
+In scan shift the timer passes only a falling clock edge through the
+kit's clock gate (``ICGx1``) while its test enable is held high, so
+4,664 of the 6,826 registers of each slice would have no rising clock.
+The test enable is therefore left free in shift, where the budgets are
+taken and where they are checked, as in flat timing, and every register
+is timed. The enable itself carries no budget, since the mode holds it.
 
 ``checks/port_budget/run`` writes both files from the routed databases
 in ``build/``. ``SLICE_DIR`` and ``TOP_DIR`` name other databases, and
@@ -165,18 +176,18 @@ the budget. Each interface is shown at its worst bus, so a margin near
 ================  =====  =============  =============  =============  =============
 Interface         Mode   u_slice0       u_slice1       u_slice2       u_slice3
 ================  =====  =============  =============  =============  =============
-Staging writes    func   0.1 / 48.2     97.3 / 0.4     108.8 / 0.1    6.0 / 9.3
-Tile commands     func   0.9 / 39.5     100.6 / 0.3    42.9 / 16.3    0.2 / 31.0
-Credits           func   57.3 / 75.6    223.3 / 0.3    134.5 / 26.5   0.1 / 104.9
-Operand stream    func   0.5 / 7.6      6.7 / 0.5      0.9 / 0.0      0.1 / 5.8
-Reset             func   71.3 / 65.3    175.4 / 0.4    91.6 / 56.9    0.1 / 109.2
-Scan              func   0.1 / 50.0     99.6 / 0.2     83.7 / 0.6     1.1 / 52.1
-Staging writes    shift  0.4 / 48.2     97.6 / 0.4     109.1 / 0.1    6.4 / 9.2
-Tile commands     shift  0.2 / 39.4     99.9 / 0.3     42.1 / 16.2    0.0 / 30.9
-Credits           shift  58.0 / 75.6    224.0 / 0.3    135.2 / 26.5   0.0 / 104.9
-Operand stream    shift  0.5 / 4.9      2.8 / 0.7      0.9 / 0.1      0.3 / 2.9
-Reset             shift  71.6 / 65.3    175.7 / 0.4    91.9 / 56.9    0.4 / 109.1
-Scan              shift  1.0 / 49.9     99.5 / 0.1     83.7 / 9.2     0.8 / 52.0
+Staging writes    func   0.1 / 48.1     94.6 / 0.1     108.0 / 0.0    5.6 / 8.3
+Tile commands     func   0.6 / 39.1     99.4 / 0.0     44.5 / 16.3    0.2 / 30.6
+Credits           func   57.7 / 75.8    223.5 / 0.2    135.3 / 27.5   0.4 / 105.0
+Operand stream    func   0.8 / 3.2      0.2 / 1.7      0.8 / 0.0      0.5 / 1.0
+Reset             func   71.9 / 64.8    174.9 / 0.0    94.4 / 56.2    1.0 / 108.3
+Scan              func   0.4 / 50.2     98.7 / 0.5     83.2 / 0.6     1.1 / 52.0
+Staging writes    shift  0.1 / 47.5     94.5 / 0.5     108.0 / 0.0    5.6 / 8.7
+Tile commands     shift  0.5 / 38.5     99.4 / 0.0     44.5 / 15.7    0.2 / 30.0
+Credits           shift  57.7 / 75.4    223.5 / 0.3    135.3 / 27.1   0.4 / 104.6
+Operand stream    shift  0.4 / 2.5      0.2 / 2.3      0.1 / 0.5      0.4 / 0.3
+Reset             shift  71.8 / 65.2    174.9 / 0.4    94.4 / 56.6    0.9 / 108.7
+Scan              shift  0.1 / 50.6     98.4 / 0.5     82.8 / 0.3     0.8 / 52.3
 ================  =====  =============  =============  =============  =============
 
 Every margin is at least 0, so each placement meets the budget. The
@@ -186,8 +197,8 @@ and reset budgets by slice 3.
 Several budgets are easier than the port entries of the slice's sign-off
 configuration, which ask for a minimum of at most 0 ps and a maximum of
 at least 400 ps on the operand stream and 500 ps elsewhere. For example
-``op_data`` has a maximum of 364 ps and a minimum of 9 ps, and every
-input has a minimum above 0 ps but ``op_ready``. Those entries must
+``op_data`` has a maximum of 361 ps and a minimum of 5 ps, and every
+input has a minimum above 0 ps but ``op_ready`` (-14 ps). Those entries must
 follow the budgets before a budget file replaces the slice's own
 constraints in sign-off.
 
@@ -200,53 +211,23 @@ It fails on any negative setup or hold slack, on a port that the mode
 does not hold constant and that starts or ends no timed path, and on a
 port delay that is not in the generated form. ``BUDGET_TIGHTEN_PS``
 makes every budget harder by that many ps to test the check, and it
-cannot make one easier. Slice R3 against the budgets of R3 in T1 gives
-the results below, followed by those of slice R5 against the committed
-budgets of R5 in T3.
+cannot make one easier. Slice R5 against the committed budgets gives
+the results below, in ps: the worst slack of the whole run and that of
+the worst port group.
 
-==============  ==============  ============  ===============================================
-Mode, corner    Setup (ps)      Hold (ps)     Worst port group
-==============  ==============  ============  ===============================================
-func, SS        -60.4 (108)     +19.8         ``stg_data`` setup
-func, FF        +125.4          -23.6 (26)    ``op_ready`` hold
-shift, SS       +7,359.3        +37.4         ``scan_in[3]``, ``scan_out[2]`` and
-                                              ``scan_out[3]`` not timed
-shift, FF       +7,528.7        -14.1 (20)    ``op_ready`` hold, the same three ports not
-                                              timed
-==============  ==============  ============  ===============================================
+==============  ==========  ==========  ============================  ============================
+Mode, corner    Setup       Hold        Worst port group, setup       Worst port group, hold
+==============  ==========  ==========  ============================  ============================
+func, SS        +17.6       +20.6       ``scan_out`` +66.3            ``op_ready`` +52.2
+func, FF        +176.4      -0.3 (1)    ``scan_out`` +176.4           ``op_ready`` -0.3
+shift, SS       +7,445.3    +20.6       ``scan_out`` +7,445.3         ``op_ready`` +51.1
+shift, FF       +7,562.9    +2.3        ``scan_out`` +7,562.9         ``op_ready`` +2.3
+==============  ==========  ==========  ============================  ============================
 
-==============  ==============  ============  ===============================================
-R5, mode        Setup (ps)      Hold (ps)     Worst port group
-==============  ==============  ============  ===============================================
-func, SS        +17.6           +20.6         none
-func, FF        +202.6          -11.3 (4)     ``op_ready`` hold
-shift, SS       +7,460.7        +35.4         ``scan_in[3]``, ``scan_out[2]`` and
-                                              ``scan_out[3]`` not timed
-shift, FF       +7,592.2        -5.7 (4)      ``op_ready`` hold, the same three ports not
-                                              timed
-==============  ==============  ============  ===============================================
-
-Failing endpoints are in brackets. The staging-data miss comes from the
-bus budget of 641 ps, which bit 65 of slice 0 sets and which bits with
-longer paths inside the slice cannot meet. With a budget for each bit
-the worst is bit 65 at -33.5 ps, against -7.4 ps on the same path in
-flat timing. The slice alone is more pessimistic than flat timing by
-about 26 ps there, because it launches the input from the late arrival
-of its reference register (10.8 ps), has no clock reconvergence credit
-across the boundary (5.3 ps), and applies the worse of the rising and
-falling budget to both edges. The ``op_ready`` hold miss is the flat
-hold miss at the ``op3_ready`` input into slice 3. In R5 every setup
-budget holds. Its ``op_ready`` hold miss stands although flat hold
-passes in T3 with R5 (+1.2 ps at FF), so it is the slice alone's extra
-pessimism at that input, for the reasons above.
-
-In scan shift the timer passes only a falling clock edge through the
-kit's clock gate (``ICGx1``). With the test enable held high, the
-gate's conditional arc, which is falling only, takes the place of its
-unconditional one. So 4,664 of the 6,826 registers of each slice have
-no rising clock in shift, in flat timing as in the slice alone, and are
-not timed there. They are left out of the mean as the constraints leave
-them out, and the three scan ports above reach only such registers.
+The one failing endpoint is ``op_data[215]_reg`` behind ``op_ready``.
+Flat timing has +1.2 ps of hold on the same path in slice 3 at FF, and
+the bus budget, which takes the worse corner and the worse edge, leaves
+the slice alone 1.5 ps below that. Every other port group holds.
 
 Clock table
 ===========
@@ -320,9 +301,8 @@ Item                                   Figure
 top data slew at SS                    8 pins over 320 ps in the north channel
                                        and at scan-enable pins, worst 0.386 ns
 flat hold at FF, shift                 -4.1 ps on three paths from ``scan_en``
-                                       into slice 0
-slice against its port budgets         hold -11.3 ps at FF on ``op_ready``,
-                                       three scan ports untimed in shift
+                                       into top registers
+slice against its port budgets         hold -0.3 ps at FF on ``op_ready``
 =====================================  =========================================
 
 Until they are closed, the top's hand-off views carry its slew misses.

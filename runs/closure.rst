@@ -363,7 +363,9 @@ SLVT share of cells                        --              7.96%
 =========================================  ==============  ==============
 
 The three flat hold misses in shift at FF run from the ``scan_en`` input
-to ``op_data[0]``, ``op_data[1]`` and the skid registers of slice 0.
+to the top's registers ``tile_error_count[2]``, ``[1]`` and ``[4]``
+(-4.1, -1.5 and -0.7 ps), through the enable's input buffer alone. An
+earlier reading of this record named registers of slice 0 instead.
 Every repair stage reads the functional constraints, where ``scan_en``
 is held at 0, so these paths are repaired nowhere. The eight pins over
 the slew limit are inputs of north-channel repeaters at y = 148 um
@@ -377,3 +379,70 @@ R5's own sign-off report beside it) gave SIGNOFF OPEN: 28 checks passed
 and the electrical check open on the slew rows above. A first sign-off
 run in the clone, without the slice's report, counted the slices at no
 power and failed its level check, so its drop figure was not used.
+
+Port budgets against the reference register
+===========================================
+
+Slice R5 alone missed the budgets taken from T3 with R5 by 11.3 ps of
+hold at FF on ``op_ready``, although flat timing passed the same pins
+with 3.2 ps. The path report of the slice alone shows the cause:
+
+.. code-block:: text
+
+   153.8   input external delay, from the early clock of the reference register
+   217.5   data arrival time at op_data[215]_reg/D
+   228.7   data required time
+   -11.3   slack (VIOLATED)
+
+The budget file names the register nearest the mean clock arrival, and
+the timer counts an input's minimum from that register's early clock
+and its maximum from the late one. At SS these lie 24 ps either side of
+the mean, and at FF about 9 ps. The figures of the flat block were
+counted from the mean, so every budget carried that offset once more
+in the slice alone. The bus budget also takes the worse of the two
+corners, and the slice's own delay from ``op_ready`` to its first cell
+is longer at SS, which cost another 6 ps at FF.
+
+A first correction took the slice alone's figures at a budget of zero
+from the same reference register and counted them from its own mean, so
+that the difference carried the reference register's offset. R5 alone
+then held with +7.7 ps at ``op_ready``, while flat timing of T3 with R5
+had +1.2 ps on the same path at FF (``op3_ready`` to
+``u_slice3/op_data[215]_reg``). That budget was optimistic by 6.5 ps,
+because in the flat block the capturing register's late clock also
+carries the variation of the top's part of the tree, which no arrival
+seen from the slice contains. It was not kept.
+
+The budgets are now taken from slacks. The slice alone is timed with
+every port at a budget of zero from the reference register, and a late
+budget is its slack at the port's first cell less the flat slack there
+(an early budget the flat slack less its slack). The slice alone against
+its budgets then has at each port at most the flat slack, with the
+reference register's offset, the top's wire and the top's clock
+variation all inside the budget. In scan shift the test enable is left
+free where the budgets are taken and checked, as flat timing leaves it,
+so that the registers behind clock gates (4,664 of 6,826) are timed and
+the three scan ports that reached only those registers get figures.
+
+Budgets taken again from T3 with R5 in each way, and R5 alone against
+them:
+
+=========================================  ==============  ==============  ==============
+Slice R5 against the budgets of T3         from the mean   reference       slacks
+                                                           register
+=========================================  ==============  ==============  ==============
+func SS, setup / hold                      +17.6 / +20.6   +17.6 / +20.6   +17.6 / +20.6
+func FF, hold                              -11.3 (4)       +5.5            -0.3 (1)
+shift SS, ports not timed                  3               0               0
+shift FF, hold                             -5.7 (4)        +5.5            +2.3
+``op_ready`` hold at FF, func              -11.3           +7.7            -0.3
+flat ``op_ready`` hold at FF, func         +1.2            +1.2            +1.2
+=========================================  ==============  ==============  ==============
+
+The slack budgets leave the slice alone 1.5 ps below flat timing at
+``op_ready``, because a bus takes the worse of the two corners' budgets
+and both edges take the worse edge's. The miss is the flat hold slack
+of 1.2 ps at that pin, which the bus budget passes on. The check was
+also seen to fail on a bad input: with every budget of the reference
+register form 10 ps harder (``BUDGET_TIGHTEN_PS=10``) it gave -2.3 ps
+at ``op_ready``.

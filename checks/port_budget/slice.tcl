@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-#  slice.tcl    slice port timing alone, at zero port delay
+#  slice.tcl    slice port timing alone, at zero port budget
 # ------------------------------------------------------------------
 
 source checks/slice_load.tcl
+source checks/port_budget/pins.tcl
 
 set figures_file $report_dir/budget_slice_${mode}_$corner.txt
 
@@ -12,7 +13,8 @@ set figures_file $report_dir/budget_slice_${mode}_$corner.txt
 
 # The slice's own constraints up to their port budgets (clock, case
 # analysis, margins, drivers and loads), then every port at zero delay
-# from the clock edge at the slice's clock port
+# from the same reference register that the budget file names, as the
+# budget check will read it
 set slice_sdc constraints/kvg_slice_$mode.sdc
 if {![file exists $slice_sdc]} {
   error "budget: $slice_sdc is missing"
@@ -34,43 +36,33 @@ close $file
 set zero_file $report_dir/budget_zero_${mode}_$corner.sdc
 set file [open $zero_file w]
 puts -nonewline $file $head
-puts $file "set_input_delay  0 -clock clk \[all_inputs -no_clocks\]"
-puts $file "set_output_delay 0 -clock clk \[all_outputs\]"
+puts $file "source /opt/signoff/sdc.tcl"
+puts $file "set outside \[at_mean_arrival clk\]"
+puts $file "set_input_delay  {*}\$outside 0 \[all_inputs -no_clocks\]"
+puts $file "set_output_delay {*}\$outside 0 \[all_outputs\]"
 close $file
 
 set ::clock_tree_built 1
 read_sdc $zero_file
 set_propagated_clock [all_clocks]
 
+# The test enable is left free in scan shift, as in the flat figures
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Timing update
 sta::worst_slack_cmd max
 
-proc property_ps {pin name} {
-  set value [get_property $pin $name]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return none
-  }
-  format %.2f $value
-}
+# ------------------------------------------------------------------
+#  Reference
+# ------------------------------------------------------------------
 
-# A buffer or inverter at the port is read at its far side, so that the
-# slew which the other level gives it is counted in its delay
-proc far_side {pin direction} {
-  set inputs  {}
-  set outputs {}
-  foreach other [get_pins -of_objects [$pin instance]] {
-    if {[get_property $other direction] eq "input"} {
-      lappend inputs $other
-    } elseif {[get_property $other direction] eq "output"} {
-      lappend outputs $other
-    }
-  }
-  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
-    return $pin
-  }
-  set other [expr {$direction eq "input" ? [lindex $outputs 0] : [lindex $inputs 0]}]
-  sta::find_pin [get_full_name $other]
+set means [register_clock_means ""]
+if {![dict exists $means slice]} {
+  error "budget: no register of the slice has a clock"
 }
+lassign [dict get $means slice] mean count left_out
 
 # ------------------------------------------------------------------
 #  Ports
@@ -102,23 +94,7 @@ foreach port [get_ports *] {
     continue
   }
   foreach pin $inner {
-    set values {}
-    foreach side {max min} {
-      foreach edge {rise fall} {
-        set arrival [property_ps $pin arrival_${side}_$edge]
-        set slack   [property_ps $pin slack_${side}_$edge]
-        if {$direction eq "input"} {
-          set time $arrival
-        } elseif {$arrival eq "none" || $slack eq "none"} {
-          set time none
-        } elseif {$side eq "max"} {
-          set time [format %.2f [expr {$arrival + $slack}]]
-        } else {
-          set time [format %.2f [expr {$arrival - $slack}]]
-        }
-        lappend values $time
-      }
-    }
+    set values [pin_slacks $pin]
     lappend lines [format "%-9s %-18s %-32s %s" $direction $name [get_full_name $pin] $values]
   }
 }
@@ -129,8 +105,10 @@ foreach port [get_ports *] {
 
 set file [open $figures_file w]
 puts $file "# slice $mode $corner alone, [file normalize $slice_db]"
-puts $file "# input: arrival late rise, late fall, early rise, early fall; output: required, same order"
-puts $file "# in ps after the clock edge at the slice's clock port, every port at zero delay"
+puts $file "# worst slack in ps at the port's cell pin: late rise, late fall, early rise, early fall,"
+puts $file "# every port at zero budget from the reference register"
+puts $file [format "# mean register clock %.1f ps over %d registers, %d without a rising clock" \
+  $mean $count $left_out]
 puts $file [join $lines \n]
 close $file
 

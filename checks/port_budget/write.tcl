@@ -59,11 +59,10 @@ proc early_ps {value} {
 #  Budgets by mode
 # ------------------------------------------------------------------
 
-# An input's budget is its flat arrival after the slice's mean register
-# clock, less the arrival that the slice alone gives the same pin at
-# zero input delay. An output's is the required time alone at zero
-# output delay less the flat one. So the slice alone against the
-# budget sees at each pin what it sees in the flat block.
+# A late budget is the slack that the slice alone has at a port's pin
+# at zero budget less the flat slack there, and an early budget the flat
+# slack less the slack alone. So the slice alone against the budget
+# has at each pin the slack of the flat block, or less.
 set margins  {}
 set worst    {}
 set untimed  {}
@@ -122,7 +121,7 @@ foreach mode {func shift} {
       foreach index {0 1 2 3} side {late late early early} {
         set a [lindex $flat $index]
         set z [lindex $alone $index]
-        set value [expr {$direction eq "input" ? $a - $z : $z - $a}]
+        set value [expr {$side eq "late" ? $z - $a : $a - $z}]
         set key [list [bus $port] $slice]
         if {$side eq "late"} {
           if {![dict exists $late $key] || $value > [dict get $late $key]} {
@@ -250,7 +249,8 @@ foreach mode {func shift} {
   lappend lines $rule
   lappend lines ""
   lappend lines "# The worst of the four placements at SS and FF, a bus at its worst"
-  lappend lines "# bit, from the mean clock arrival at the slice's registers"
+  lappend lines "# bit. Each gives the slice alone at most the slack that the flat"
+  lappend lines "# block has at the port's first cell."
   lappend lines "source /opt/signoff/sdc.tcl"
   lappend lines "set outside \[at_mean_arrival clk\]"
 

@@ -24,9 +24,11 @@ clone, gave SIGNOFF PASS with 29 checks passed, as R4 had with the same
 flow. The top's run T3 (flow of commit 0445cee, around R5) meets its
 setup, hold, clock, static-drop, DRC and LVS targets, and misses on
 data slew at 8 pins: its sign-off gave SIGNOFF OPEN with 28 checks
-passed and only the electrical check open. Flat timing of T3 with R5 passes in both modes at
-both corners but for three hold paths in scan shift at FF, and the
-slice alone does not yet meet its port budgets at FF. Each miss stands
+passed and only the electrical check open. Flat timing of T3 with R5
+passes in both modes at both corners but for three hold paths in scan
+shift at FF. The slice alone meets the port budgets taken from T3 with
+R5 but for 0.3 ps of hold at FF on `op_ready`, where flat timing has
+1.2 ps. Each miss stands
 in `signoff/pending` with its figure and cause, and `runs/closure.rst`
 is the record. The RTL is frozen at commit 9dea257.
 
@@ -48,9 +50,9 @@ domains and flat timing but for the paths below.
 
 What is open: data slew at 8 pins of the top at SS (worst 386 ps at a
 north-channel repeater); flat hold at FF in scan shift (-4.1 ps on three
-paths from `scan_en` into slice 0), since no repair stage reads the
-shift constraints; the slice alone against its port budgets (hold
--11.3 ps at FF on `op_ready`, three scan ports untimed in shift).
+paths from `scan_en` into top registers), since no repair stage timed
+the scan enable; the slice alone against its port budgets (hold -0.3 ps
+at FF on `op_ready`).
 
 ## Targets and results
 
