@@ -82,3 +82,13 @@ set repair_options {-max_wire_length 120 -slew_margin 15}
 # missed by up to 22 ps at global route and took the setup repair from
 # the real paths.
 set repair_scan_enable 1
+
+# Each op*_ready input reaches its slice through one input buffer, and
+# its launch counts from the early clock of the top's reference
+# register. Routing made the top's tree faster than the global-route
+# estimate, so that clock came 25 ps earlier at FF, and T4's hold at
+# op3_ready fell from +22.5 ps to -5.2 ps. Repair after the tree and
+# after global route pads these four paths for 35 ps more.
+set repair_constraints {
+  set_input_delay {*}$core_outside -min -35 [get_ports op*_ready]
+}

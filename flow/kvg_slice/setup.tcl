@@ -59,6 +59,7 @@ set strap_pitch    2.7
 # keeps the enable at its functional value
 set repair_options     {}
 set repair_scan_enable 0
+set repair_constraints {}
 
 # ------------------------------------------------------------------
 #  Placement

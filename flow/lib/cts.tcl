@@ -588,6 +588,9 @@ if {$repair_scan_enable} {
   unset_case_analysis [get_ports $scan_enable]
   set_false_path -setup -from [get_ports $scan_enable]
 }
+
+# Constraints that the design tightens for repair alone
+eval $repair_constraints
 estimate_parasitics -placement
 
 report_slacks cts_built $out/reports/cts_built_slack.rpt

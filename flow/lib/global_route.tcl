@@ -24,6 +24,9 @@ if {$repair_scan_enable} {
   unset_case_analysis [get_ports $scan_enable]
   set_false_path -setup -from [get_ports $scan_enable]
 }
+
+# Constraints that the design tightens for repair alone
+eval $repair_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------
