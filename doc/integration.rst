@@ -45,9 +45,9 @@ that phase.
 Every port delay of the block is counted from the mean arrival of its
 clock at the block's own port registers. The fabric and the array must
 therefore be clocked with the same insertion delay as those registers.
-In T3 with R5 the core registers and SRAMs arrive at 484.2 ps on
-average at SS and 324.4 ps at FF, and the control registers at
-393.1 ps at SS and 251.2 ps at FF, after the clock pins (clock table
+In T4 with R5 the core registers and SRAMs arrive at 485.1 ps on
+average at SS and 325.0 ps at FF, and the control registers at
+392.7 ps at SS and 251.0 ps at FF, after the clock pins (clock table
 below). The budgets are 470 ps outside the block on the AXI4 read port,
 330 ps on the array edge and 1,040 ps on AXI4-Lite.
 
@@ -165,7 +165,7 @@ in ``build/``. ``SLICE_DIR`` and ``TOP_DIR`` name other databases, and
 files. The script fails on a missing file, a figure line that it cannot
 read and a port that one level times and the other does not.
 
-The committed budget files were written from slice R5 in top T3. The
+The committed budget files were written from slice R5 in top T4. The
 margin of each placement against the budget is given below, in ps, as
 late / early margin, from ``build/checks/port_budget/budget_margins.rst``
 of that run. The late margin is the budget less the placement's latest
@@ -176,18 +176,18 @@ the budget. Each interface is shown at its worst bus, so a margin near
 ================  =====  =============  =============  =============  =============
 Interface         Mode   u_slice0       u_slice1       u_slice2       u_slice3
 ================  =====  =============  =============  =============  =============
-Staging writes    func   0.1 / 48.1     94.6 / 0.1     108.0 / 0.0    5.6 / 8.3
-Tile commands     func   0.6 / 39.1     99.4 / 0.0     44.5 / 16.3    0.2 / 30.6
-Credits           func   57.7 / 75.8    223.5 / 0.2    135.3 / 27.5   0.4 / 105.0
-Operand stream    func   0.8 / 3.2      0.2 / 1.7      0.8 / 0.0      0.5 / 1.0
-Reset             func   71.9 / 64.8    174.9 / 0.0    94.4 / 56.2    1.0 / 108.3
-Scan              func   0.4 / 50.2     98.7 / 0.5     83.2 / 0.6     1.1 / 52.0
-Staging writes    shift  0.1 / 47.5     94.5 / 0.5     108.0 / 0.0    5.6 / 8.7
-Tile commands     shift  0.5 / 38.5     99.4 / 0.0     44.5 / 15.7    0.2 / 30.0
-Credits           shift  57.7 / 75.4    223.5 / 0.3    135.3 / 27.1   0.4 / 104.6
-Operand stream    shift  0.4 / 2.5      0.2 / 2.3      0.1 / 0.5      0.4 / 0.3
-Reset             shift  71.8 / 65.2    174.9 / 0.4    94.4 / 56.6    0.9 / 108.7
-Scan              shift  0.1 / 50.6     98.4 / 0.5     82.8 / 0.3     0.8 / 52.3
+Staging writes    func   0.1 / 51.9     59.8 / 2.1     103.1 / 0.2    5.3 / 4.6
+Tile commands     func   0.1 / 40.7     118.4 / 0.6    69.6 / 16.3    0.1 / 56.9
+Credits           func   87.1 / 68.5    228.7 / 0.1    113.8 / 35.0   0.4 / 107.3
+Operand stream    func   0.9 / 5.3      3.1 / 0.2      0.9 / 0.1      0.1 / 0.8
+Reset             func   93.7 / 68.9    221.3 / 0.2    93.5 / 66.7    0.3 / 112.1
+Scan              func   0.3 / 57.6     92.2 / 0.5     83.9 / 17.1    0.5 / 53.1
+Staging writes    shift  0.0 / 51.3     59.8 / 2.5     103.1 / 0.1    5.3 / 5.0
+Tile commands     shift  0.1 / 40.1     118.4 / 0.0    69.6 / 15.7    0.0 / 56.3
+Credits           shift  87.1 / 69.1    228.7 / 0.6    113.8 / 35.5   0.4 / 107.9
+Operand stream    shift  0.8 / 5.3      3.0 / 0.3      0.8 / 0.0      0.2 / 0.9
+Reset             shift  93.7 / 69.3    221.3 / 0.6    93.5 / 67.1    0.3 / 112.5
+Scan              shift  0.2 / 57.7     92.1 / 0.4     83.8 / 17.0    0.7 / 53.2
 ================  =====  =============  =============  =============  =============
 
 Every margin is at least 0, so each placement meets the budget. The
@@ -197,8 +197,8 @@ and reset budgets by slice 3.
 Several budgets are easier than the port entries of the slice's sign-off
 configuration, which ask for a minimum of at most 0 ps and a maximum of
 at least 400 ps on the operand stream and 500 ps elsewhere. For example
-``op_data`` has a maximum of 361 ps and a minimum of 5 ps, and every
-input has a minimum above 0 ps but ``op_ready`` (-14 ps). Those entries must
+``op_data`` has a maximum of 363 ps and a minimum of 9 ps, and every
+input has a minimum above 0 ps but ``op_ready`` (-16 ps). Those entries must
 follow the budgets before a budget file replaces the slice's own
 constraints in sign-off.
 
@@ -218,16 +218,17 @@ the worst port group.
 ==============  ==========  ==========  ============================  ============================
 Mode, corner    Setup       Hold        Worst port group, setup       Worst port group, hold
 ==============  ==========  ==========  ============================  ============================
-func, SS        +17.6       +20.6       ``scan_out`` +66.3            ``op_ready`` +52.2
-func, FF        +176.4      -0.3 (1)    ``scan_out`` +176.4           ``op_ready`` -0.3
-shift, SS       +7,445.3    +20.6       ``scan_out`` +7,445.3         ``op_ready`` +51.1
-shift, FF       +7,562.9    +2.3        ``scan_out`` +7,562.9         ``op_ready`` +2.3
+func, SS        +17.6       +20.6       ``scan_in`` +72.6             ``op_ready`` +50.2
+func, FF        +201.4      -2.3 (2)    ``scan_out`` +201.4           ``op_ready`` -2.3
+shift, SS       +7,466.7    +20.6       ``scan_in`` +7,466.7          ``op_ready`` +49.1
+shift, FF       +7,588.9    +0.3        ``scan_out`` +7,588.9         ``op_ready`` +0.3
 ==============  ==========  ==========  ============================  ============================
 
-The one failing endpoint is ``op_data[215]_reg`` behind ``op_ready``.
-Flat timing has +1.2 ps of hold on the same path in slice 3 at FF, and
-the bus budget, which takes the worse corner and the worse edge, leaves
-the slice alone 1.5 ps below that. Every other port group holds.
+The two failing endpoints lie behind ``op_ready``. Flat timing of T4
+with R5 misses hold by 1.0 ps on the same path in slice 3 at FF
+(``op3_ready`` to ``u_slice3/op_data[215]_reg``), and the bus budget,
+which takes the worse corner and the worse edge, leaves the slice alone
+1.3 ps below that. Every other port group holds.
 
 Clock table
 ===========
@@ -243,7 +244,7 @@ path across the boundary each way. It fails when core skew is over
 and when a slice clock port, a bank pair or a crossing path is not
 found.
 
-An excerpt of the table at SS for slice R5 in top T3 follows
+An excerpt of the table at SS for slice R5 in top T4 follows
 (``build/checks/clock_table.txt`` of that run). The bank pairs and
 registers of slices 1 to 3 lie within 10 ps of those of slice 0 with the
 same spread, and they are left out here.
@@ -251,58 +252,66 @@ same spread, and they are left out here.
 ::
 
     group                                          clock     sinks      min     mean      max   spread
-    u_slice0 clock port                            clk           1    191.5    191.5    191.5      0.0
-    u_slice1 clock port                            clk           1    194.4    194.4    194.4      0.0
-    u_slice2 clock port                            clk           1    184.9    184.9    184.9      0.0
-    u_slice3 clock port                            clk           1    193.1    193.1    193.1      0.0
-    u_slice0 SRAMs, pair 0 key ping                clk           2    480.3    503.6    526.9     46.6
-    u_slice0 SRAMs, pair 1 key pong                clk           2    505.1    505.5    505.9      0.8
-    u_slice0 SRAMs, pair 2 value ping              clk           2    483.3    485.5    487.6      4.3
-    u_slice0 SRAMs, pair 3 value pong              clk           2    502.9    502.9    502.9      0.0
-    top destination table (fakeregfile_128x64)     clk           4    462.7    463.6    464.2      1.4
-    top page-number cache (fakeram_256x64)         clk           2    450.5    452.3    454.2      3.7
-    top registers, centre region                   clk        5485    448.5    464.7    481.2     32.7
-    top registers, north channel                   clk         786    452.9    463.2    479.3     26.4
-    u_slice0 registers                             clk        6826    458.6    489.7    516.4     57.8
-    top control registers                          ctl_clk     208    389.8    393.1    395.9      6.2
+    u_slice0 clock port                            clk           1    188.6    188.6    188.6      0.0
+    u_slice1 clock port                            clk           1    192.5    192.5    192.5      0.0
+    u_slice2 clock port                            clk           1    189.9    189.9    189.9      0.0
+    u_slice3 clock port                            clk           1    196.6    196.6    196.6      0.0
+    u_slice0 SRAMs, pair 0 key ping                clk           2    477.9    501.2    524.5     46.6
+    u_slice0 SRAMs, pair 1 key pong                clk           2    502.6    503.0    503.4      0.8
+    u_slice0 SRAMs, pair 2 value ping              clk           2    480.9    483.0    485.1      4.3
+    u_slice0 SRAMs, pair 3 value pong              clk           2    500.4    500.5    500.5      0.0
+    top destination table (fakeregfile_128x64)     clk           4    452.0    452.9    454.0      1.9
+    top page-number cache (fakeram_256x64)         clk           2    455.9    462.8    469.8     13.9
+    top registers, centre region                   clk        5485    445.3    464.5    479.8     34.5
+    top registers, north channel                   clk         786    463.0    468.9    480.6     17.6
+    u_slice0 registers                             clk        6826    456.2    487.2    514.0     57.8
+    top control registers                          ctl_clk     208    389.3    392.7    396.4      7.1
 
-    core domain, registers and SRAMs               clk       33613    448.5    484.2    528.8     80.3
-    control domain, registers                      ctl_clk     208    389.8    393.1    395.9      6.2
+    core domain, registers and SRAMs               clk       33613    445.3    485.1    532.2     86.9
+    control domain, registers                      ctl_clk     208    389.3    392.7    396.4      7.1
 
     hold across the boundary, worst path              slack  start point, end point
-    top to slice                                       92.8  stg_data[128]_reg/QN
+    top to slice                                      106.2  stg_data[128]_reg/QN
                                                              u_slice1/staged_data[0]_reg/D
-    slice to top                                      112.1  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
+    slice to top                                      100.3  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
                                                              u_tile_dispatch.credit_tile_q[3]_reg/D
 
     check                                             value    limit  result
-    core insertion                                    528.8      595  ok
-    control insertion                                 395.9      420  ok
-    core skew                                          80.3      100  ok
+    core insertion                                    532.2      595  ok
+    control insertion                                 396.4      420  ok
+    core skew                                          86.9      100  ok
 
     result                                         PASS
 
-At FF the slice ports arrive at 119.9 to 133.6 ps, the latest core sink
-at 375.1 ps, and the core skew is 81.7 ps. The worst crossings at FF are
-+21.1 ps from the top's ``stg_data[242]_reg`` into a slice and +53.4 ps from
-``u_slice1/u_read.gen_stream[0].u_stream.command_taken_reg`` to the
+At FF the slice ports arrive at 123.8 to 136.0 ps, the latest core sink
+at 377.5 ps, and the core skew is 83.0 ps. The worst crossings at FF are
++29.6 ps from the top's ``stg_data[381]_reg`` into a slice and +43.2 ps
+from ``u_slice1/u_read.gen_stream[0].u_stream.command_taken_reg`` to the
 top's tile dispatcher.
+
+The top's registers arrive about 25 ps ahead of the slices' at SS
+(464.5 ps against 487.2 to 494.9 ps), although the tree builder placed
+them with the slices. Routing made the top's own tree faster than the
+global-route estimate by 19 ps, and the trunk to the slices did not
+change. Core skew stays within its limit, and this offset is an open
+item of the flow.
 
 Open items
 ==========
 
-The block is not signed off. The items below are open in the last
-routed pair, slice R5 and top T3, and each stands with its figure and
+The block is not signed off. The items below are open in the best
+routed pair, slice R5 and top T4, and each stands with its figure and
 cause in ``signoff/pending``.
 
 =====================================  =========================================
 Item                                   Figure
 =====================================  =========================================
-top data slew at SS                    8 pins over 320 ps in the north channel
-                                       and at scan-enable pins, worst 0.386 ns
-flat hold at FF, shift                 -4.1 ps on three paths from ``scan_en``
-                                       into top registers
-slice against its port budgets         hold -0.3 ps at FF on ``op_ready``
+top hold at FF, both modes             -0.7 ps at ``op3_ready`` into
+                                       ``u_slice3/op_ready`` (1 endpoint)
+flat hold at FF, func                  -1.0 ps at ``op3_ready`` into
+                                       ``u_slice3/op_data[215]_reg``
+slice against its port budgets         hold -2.3 ps at FF on ``op_ready``
 =====================================  =========================================
 
-Until they are closed, the top's hand-off views carry its slew misses.
+Until they are closed, the top's hand-off views carry its hold miss at
+``op3_ready``.

@@ -446,3 +446,67 @@ of 1.2 ps at that pin, which the bus budget passes on. The check was
 also seen to fail on a bad input: with every budget of the reference
 register form 10 ps harder (``BUDGET_TIGHTEN_PS=10``) it gave -2.3 ps
 at ``op_ready``.
+
+Top T4
+------
+
+T3's eight slew misses were on nets of 130 to 185 um, each with one
+BUFx2 or BUFx3 driver, running mostly on M2 through the north channel
+(``net4066``: 126 um of M2, 37 fF and 5.1 kOhm extracted). Global route
+had read their slews at 198 to 314 ps, and extraction at 324 to 386 ps,
+up to 65% more. Repair at placement and global route now splits every
+top net over 120 um and aims 15% under the limit (placement's last pass
+inserted 549 buffers in 425 nets, against 112 in 2 in T3). The scan
+enable is timed for hold in every repair after the tree. A first try
+also timed it for setup at the core clock, where its paths to 2,629
+registers missed by up to 22 ps at global route and took the setup
+repair from the real paths (setup -22.3 ps). It was stopped before
+routing, and the enable is now held out of setup in repair, since its
+setup is judged at the shift clock in flat timing.
+
+T4 ran the top's flow of commit 17273ec around R5 on eight threads.
+
+=========================================  ==============  ==============
+Top, routed                                T3              T4
+=========================================  ==============  ==============
+setup at SS, sign-off                      +13.7 ps        +7.1 ps
+hold at FF, sign-off                       +1.0 ps         -0.7 ps (1)
+data pins over 320 ps at SS, sign-off      8               0
+flat setup at SS, func                     +13.7 ps        +7.1 ps
+flat hold at FF, func / shift              +1.2 / -4.1 ps  -1.0 / +1.5 ps
+core skew, both levels, SS                 80.3 ps         86.9 ps
+core insertion, latest sink, SS            528.8 ps        532.2 ps
+control insertion, latest sink, SS         395.9 ps        396.4 ps
+static drop, top                           1.75%           1.75%
+hold buffers, share of cell area           7.09%           6.71%
+SLVT share of cells                        7.96%           7.83%
+=========================================  ==============  ==============
+
+Sign-off gave SIGNOFF FAIL: 26 checks passed, the electrical check
+failed only because the pending slew row had nothing left under it, and
+the slack check failed on one hold endpoint at FF, ``op3_ready`` to
+``u_slice3/op_ready``, in both modes. Flat timing failed at the same
+path (-1.0 ps), and so did the slice alone against the budgets taken
+from T4 (-2.3 ps at ``op_ready``).
+
+That input reaches its slice through one input buffer, and its launch
+counts from the early clock of the top's reference register. At global
+route the path had +22.5 ps of hold at FF, from ``table_line_data[129]``
+at 289.3 ps. After routing the reference was ``u_walker.tag_q[1386]`` at
+264.1 ps, 25 ps earlier, while the clock at ``u_slice3/clk`` stayed at
+136 ps. The top's registers came out 19 ps earlier at SS than global
+route had estimated them (mean 482.0 to 462.7 ps), and the trunk to the
+slices did not, so the top's registers now sit about 25 ps ahead of the
+slices' (464.5 against 487 to 495 ps at SS), which also widens core
+skew. T3 had the same shift (481.2 to 462.2 ps).
+
+A repair of the routed database was tried on a copy: ``repair_timing
+-hold`` with extracted parasitics inserted 3 buffers, and only their 6
+nets lost their wires. The router still assigned tracks for every net
+again (125,433 vertical wires) and was stopped at 30% of its first pass
+after 6 minutes, at 13 GB, on the way to a full route. So the fix is
+made before routing: repair after the tree and after global route pads
+the four ``op*_ready`` inputs for 35 ps more than their constraint asks
+(T5). Matching the top's tree to the slices after routing, by an
+estimate of the clock wires closer to extraction, is left open.
+

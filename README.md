@@ -13,52 +13,56 @@ synthesis.
 
 ![Routed top level: four slices and the centre region](doc/images/cooma_kvg_routed.png)
 
-The picture is the routed top of run T3, drawn from its GDS by
+The picture is the routed top of run T4, drawn from its GDS by
 `flow/lib/layout_picture.py`.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
 The slice is signed off: run R5, built with `make signoff` in a fresh
-clone, gave SIGNOFF PASS with 29 checks passed, as R4 had with the same
-flow. The top's run T3 (flow of commit 0445cee, around R5) meets its
-setup, hold, clock, static-drop, DRC and LVS targets, and misses on
-data slew at 8 pins: its sign-off gave SIGNOFF OPEN with 28 checks
-passed and only the electrical check open. Flat timing of T3 with R5
-passes in both modes at both corners but for three hold paths in scan
-shift at FF. The slice alone meets the port budgets taken from T3 with
-R5 but for 0.3 ps of hold at FF on `op_ready`, where flat timing has
-1.2 ps. Each miss stands
-in `signoff/pending` with its figure and cause, and `runs/closure.rst`
-is the record. The RTL is frozen at commit 9dea257.
+clone, gave SIGNOFF PASS with 29 checks passed. The best routed top is
+T4 (flow of commit 17273ec, around R5). It meets its setup, slew,
+clock, static-drop, DRC and LVS targets and misses hold at FF by
+0.7 ps at one endpoint, the input `op3_ready` into slice 3: its
+sign-off gave SIGNOFF FAIL with 26 checks passed, the slack check on
+that endpoint and the electrical check on a pending row that no longer
+had a miss under it (T3's slew row, now removed). Flat timing of T4
+with R5 passes in both modes at both corners but for the same path at
+FF in functional mode (-1.0 ps), and the slice alone misses the port
+budgets taken from T4 by 2.3 ps of hold at FF on `op_ready`. Each miss
+stands in `signoff/pending` with its figure and cause, and
+`runs/closure.rst` is the record. The RTL is frozen at commit 9dea257.
 
-`make signoff` was started in a fresh clone at commit cba73ea, built R5
-and was started again at commit 0445cee when it reached the top, which
-kept every slice stage by its content sums and built T3. It was stopped
-when sign-off began, and the sign-off of each level and the project's
-own checks were then run on R5 and T3 by hand, with the same commands,
-side by side. The figures below are from those runs. They are not a
-release run, since no single `make signoff` ran to its end.
+The committed flow is that of run T5 (commit 627bc34), which pads the
+four `op*_ready` inputs in repair. T5 routed with a hold miss of
+7.8 ps at FF elsewhere in the top (a scan hop between two of its
+subtrees, flow figure), so T4 stays the best top, and the cause both
+share, the top's tree coming out of routing about 19 ps faster than its
+estimate while the trunk to the slices does not, is open.
+
+R5 was built with `make signoff` in a fresh clone. T4 was built stage
+by stage around R5 (`make -o` on the slice's files) and signed off by
+hand with the same commands; its figures are not a release run. The
+slice's settings in the committed flow give the commands that built R5,
+which a release run will rebuild and confirm.
 
 What passes at both levels: the bench with every figure at its goal,
 coverage, mutants, equivalence, gate-level simulation, crossings, LVS,
-DRC, routing, the power grid and static drop, setup and hold in both
-modes at every corner, the clock checks, the layout targets, the scan
-shift through all 20 chains and the four-state check on the RTL and the
-final netlists; over both levels, core skew, insertion delay of both
-domains and flat timing but for the paths below.
+DRC, routing, slew, the power grid and static drop, setup in both modes
+at every corner, the clock checks, the layout targets, the scan shift
+through all 20 chains and the four-state check on the RTL and the final
+netlists; over both levels, core skew, insertion delay of both domains
+and flat timing but for the path below.
 
-What is open: data slew at 8 pins of the top at SS (worst 386 ps at a
-north-channel repeater); flat hold at FF in scan shift (-4.1 ps on three
-paths from `scan_en` into top registers), since no repair stage timed
-the scan enable; the slice alone against its port budgets (hold -0.3 ps
-at FF on `op_ready`).
+What is open: hold at FF at `op3_ready` into slice 3 (-0.7 ps in the
+top's sign-off, -1.0 ps flat) and the slice alone against its port
+budgets there (-2.3 ps).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure, with the run that made it. R5 ran the slice's flow of commit
-f930b83 and T3 the top's flow of commit 0445cee, both on the RTL of
+f930b83 and T4 the top's flow of commit 17273ec, both on the RTL of
 9dea257.
 
 | Target | Limit | Measured | Run |
@@ -68,40 +72,39 @@ f930b83 and T3 the top's flow of commit 0445cee, both on the RTL of
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 | bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R5, T3, sign-off |
-| Mutants caught, all modules / control | at least 85% / 70% | slice 93.3% / 100%, top 100% / 90% | R5, T3, sign-off |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R5, T4, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | slice 93.3% / 100%, top 100% / 90% | R5, T4, sign-off |
 | Slice cells | about 24,000 | 27,297 at synthesis | R5 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T3 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T4 |
 | Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R5 |
-| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T3 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T4 |
 | Slice utilization | 54% | 53.86% routed | R5, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest (north channel) | T3, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T4, `checks/layout_targets.tcl` |
 | Setup at SS, slice alone | slack at least 0 | +17.6 ps | R5, sign-off |
 | Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R5, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | +13.7 ps | T3, sign-off |
-| Hold at SS and FF, top with slice views | slack at least 0 | +1.0 ps | T3, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | +13.7 ps / +4,733.6 ps | T3 with R5, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | +9.6 ps / +3.0 ps | T3 with R5 |
-| Flat hold at FF, func / shift | slack at least 0 | +1.2 ps / **-4.1 ps** (3) | T3 with R5 |
-| Worst cross-boundary hold | slack at least 0 | +21.1 ps top to slice, +53.4 ps slice to top (FF) | T3 with R5, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 528.8 / 395.9 ps at SS | T3 with R5 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 80.3 ps at SS, 81.7 ps at FF | T3 with R5 |
+| Setup at SS, top with slice views | slack at least 0 | +7.1 ps | T4, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | **-0.7 ps** at FF (1) | T4, sign-off |
+| Flat setup at SS, func / shift | slack at least 0 | +7.1 ps / +4,902.9 ps | T4 with R5, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +5.6 ps / +5.6 ps | T4 with R5 |
+| Flat hold at FF, func / shift | slack at least 0 | **-1.0 ps** (1) / +1.5 ps | T4 with R5 |
+| Worst cross-boundary hold | slack at least 0 | +29.6 ps top to slice, +43.2 ps slice to top (FF) | T4 with R5, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 532.2 / 396.4 ps at SS | T4 with R5 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 86.9 ps at SS, 83.0 ps at FF | T4 with R5 |
 | Slice port-register skew | at most 47.15 ps | 33.6 ps | R5, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice, 20.2 ps top | R5, T3, sign-off |
-| Data slew at SS | at most 320 ps | slice met; **8 pins** of the top, worst 386 ps | R5, T3, sign-off |
-| Hold buffers | under 10% of cell area | slice 2.74%, top 7.09% | R5, T3, `checks/layout_targets.tcl` |
-| Vt mix, SLVT share | at most 25% | slice 11.40%, top 7.96% | R5, T3 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice, 1.75% top | R5, T3, sign-off with the bumps |
-| Power at TT, workload | none | 65.8 mW a slice, 310.9 mW in all | R5, T3, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice, 20.5 ps top | R5, T4, sign-off |
+| Data slew at SS | at most 320 ps | met at both levels | R5, T4, sign-off |
+| Hold buffers | under 10% of cell area | slice 2.74%, top 6.71% | R5, T4, `checks/layout_targets.tcl` |
+| Vt mix, SLVT share | at most 25% | slice 11.40%, top 7.83% | R5, T4 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice, 1.75% top | R5, T4, sign-off with the bumps |
+| Power at TT, workload | none | 65.8 mW a slice, 311.5 mW in all | R5, T4, sign-off |
 
 Figures in bold miss their target. The top's slack above is its own
 sign-off, which times the slices by their Liberty views, and the flat
 rows read both levels' netlists and parasitics. The top's static drop
 counts each slice at the 65.8 mW of its own run.
 
-From T2 to T3 the top's setup went from -7.06 to +13.7 ps, its pins
-over the slew limit from 150 to 8, its worst VSS drop from 2.91% to
-1.75% and its control insertion from 420.4 to 395.9 ps, each after a
+From T3 to T4 the top's pins over the slew limit went from 8 to 0 and
+its flat hold in scan shift at FF from -4.1 to +1.5 ps, each after a
 change at the cause that `runs/closure.rst` records.
 
 Mutants that survive the draws are unchanged from the earlier runs
