@@ -510,3 +510,52 @@ the four ``op*_ready`` inputs for 35 ps more than their constraint asks
 (T5). Matching the top's tree to the slices after routing, by an
 estimate of the clock wires closer to extraction, is left open.
 
+Top T5
+------
+
+T5 ran the top's flow of commit 627bc34 around R5 on eight threads,
+with the four ``op*_ready`` inputs padded for 35 ps more in repair after
+the tree and after global route (4 endpoints and 9 buffers more than
+T4). Its sign-off (``signoff run signoff/cooma_kvg.toml -j 6``) gave
+SIGNOFF FAIL with 27 checks passed: the slack check failed at FF in both
+modes on one endpoint, and the electrical check passed with no slew
+miss.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.007848 ns (at least 0), u_walker.tag_q[163]_reg/QN
+        to u_read_issue.page_high_next_q[33]_reg/SI; 1 of 13873 endpoints miss
+
+The ``op3_ready`` path no longer appears among the misses.
+
+=========================================  ==============  ==============
+Top, routed                                T4              T5
+=========================================  ==============  ==============
+setup at SS, sign-off                      +7.1 ps         +3.4 ps
+hold at FF, sign-off                       -0.7 ps (1)     -7.8 ps (1)
+data pins over 320 ps at SS, sign-off      0               0
+flat hold at FF, func / shift              -1.0 / +1.5 ps  -7.8 / -7.8 ps
+slice R5 against budgets of the run, FF    -2.3 ps         +5.5 ps
+``op_ready`` group hold at FF, budgets     -2.3 ps         +25.7 ps
+core skew, both levels, SS                 86.9 ps         85.8 ps
+core insertion, latest sink, SS            532.2 ps        534.5 ps
+hold buffers, share of cell area           6.71%           6.72%
+=========================================  ==============  ==============
+
+The budgets of T5 were taken in its own build folder and are not
+committed, since T4 stays the best top. The new miss
+is a scan hop from the walker's gated tag tree to the read issuer's
+register tree, whose clocks lie 58 ps apart at FF. At global route it
+held with +2.6 ps, already under the 6 ps margin, because the nets that
+the repair changed were routed again after it. Routing then took
+another 10.4 ps: both clocks came out about 11 ps earlier, and the
+launching register's clock-to-output fell from 46.2 to 40.5 ps on
+extracted parasitics. The same hop held with +1.5 ps in T4.
+
+Both T4 and T5 thus lose 10 to 28 ps of hold between global route and
+sign-off on single paths: the hold margin of repair after global route
+does not cover the difference between its estimate and extraction on
+the top. The next run answers that with a larger hold margin for the
+top after global route, or an estimate of the top's clock and short
+data wires brought closer to extraction.
+

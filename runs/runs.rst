@@ -34,6 +34,7 @@ T2    cooma_kvg   routed     -7.1      -7.1      +1.7 FF   0         0          
 R5    kvg_slice   routed     +17.6     0         +5.5 FF   0         0          10,617      closure.rst
 T3    cooma_kvg   routed     +13.7     0         +1.0 FF   0         0          87,120      closure.rst
 T4    cooma_kvg   routed     +7.1      0         -0.7 FF   0         0          87,228      closure.rst
+T5    cooma_kvg   routed     +3.4      0         -7.8 FF   0         0          87,231      closure.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -47,8 +48,8 @@ extraction; R4's area is its 53.86% of the 19,712 um2 core, and T2's
 design area was not read before its build folder was lost. R5 is R4's
 flow built again from a fresh clone, with the same figures. T3 ran the
 top's flow of commit 0445cee around R5; its slack and hold columns are
-its sign-off's. T4 ran the top's flow of commit 17273ec around R5 in the
-same way.
+its sign-off's. T4 and T5 ran the top's flows of commits 17273ec and
+627bc34 around R5 in the same way.
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6

@@ -34,11 +34,12 @@ stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` is the record. The RTL is frozen at commit 9dea257.
 
 The committed flow is that of run T5 (commit 627bc34), which pads the
-four `op*_ready` inputs in repair. T5 routed with a hold miss of
-7.8 ps at FF elsewhere in the top (a scan hop between two of its
-subtrees, flow figure), so T4 stays the best top, and the cause both
-share, the top's tree coming out of routing about 19 ps faster than its
-estimate while the trunk to the slices does not, is open.
+four `op*_ready` inputs in repair. T5 closed `op3_ready` in flat
+timing, but its sign-off and flat timing missed hold at FF by 7.8 ps at
+another endpoint, a scan hop between two of the top's clock subtrees,
+so T4 stays the best top. Both runs lost 10 to 28 ps of hold on single
+paths between global route and sign-off, more than the repair's margin
+there, and that cause is open.
 
 R5 was built with `make signoff` in a fresh clone. T4 was built stage
 by stage around R5 (`make -o` on the slice's files) and signed off by
