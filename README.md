@@ -44,8 +44,9 @@ there, and that cause is open.
 R5 was built with `make signoff` in a fresh clone. T4 was built stage
 by stage around R5 (`make -o` on the slice's files) and signed off by
 hand with the same commands; its figures are not a release run. The
-slice's settings in the committed flow give the commands that built R5,
-which a release run will rebuild and confirm.
+committed flow's slice settings add no argument to any command that
+built R5, and a release run will rebuild the slice and show whether its
+figures repeat.
 
 What passes at both levels: the bench with every figure at its goal,
 coverage, mutants, equivalence, gate-level simulation, crossings, LVS,
