@@ -85,9 +85,12 @@ proc path_cells {path} {
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
     if {![llength $cell]} continue
-    set name [get_full_name $cell]
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL" || $name in $names} continue
+    # The database keeps a register's bus index escaped and the timer
+    # gives it plain, so the instance is taken from the timer's cell
+    set inst [sta::sta_to_db_inst [lindex $cell 0]]
+    if {$inst eq "NULL"} continue
+    set name [$inst getName]
+    if {$name in $names} continue
     set master [[$inst getMaster] getName]
     if {[$inst isBlock] || [string match ICG* $master] || [string match TIE* $master]} continue
     lappend names $name
@@ -187,9 +190,10 @@ for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr rou
     if {![llength $driver]} continue
     set cell [get_cells -quiet -of_objects [lindex $driver 0]]
     if {![llength $cell]} continue
-    set name [get_full_name $cell]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isBlock] || [dict exists $swapped $name]} continue
+    set inst [sta::sta_to_db_inst [lindex $cell 0]]
+    if {$inst eq "NULL"} continue
+    set name [$inst getName]
+    if {[$inst isBlock] || [dict exists $swapped $name]} continue
     set master [[$inst getMaster] getName]
     set target [twin $master -1]
     if {$target eq ""} continue
