@@ -120,8 +120,8 @@ The first review found the faults below.
      - Core insertion is aimed at about 400 ps (170 ps to the slice
        port, 230 ps inside). Hold repair pads the bits that cross.
      - Flat timing, hold between ``ctl_clk`` and ``clk``, both corners,
-       and the insertion-delay report; run on T4 with R5: core 532.2 ps
-       and control 396.4 ps at SS, and no hold miss crosses between the
+       and the insertion-delay report; run on T6 with R5: core 534.5 ps
+       and control 396.3 ps at SS, and no hold miss crosses between the
        clocks (run record of the closure)
 
 The passes also checked the following and found them sound:
@@ -214,9 +214,9 @@ judged partly wrong, and the table gives the reason.
        integrator delivers the clocks of the fabric and the array with
        that latency, as the clock table of the hand-off states. The tree
        stays aimed at about 400 ps, within the 595 ps limit.
-     - Flat timing of the routed design at both corners; run on T4
-       with R5: setup is met at SS in both modes (run record of the
-       closure)
+     - Flat timing of the routed design at both corners; run on T6
+       with R5: setup and hold are met at both corners in both modes
+       (run record of the closure)
 
 The bench runs named in the two tables run in CI. The layout runs were
 first made in the first full pass of both levels, whose run record gives

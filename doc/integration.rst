@@ -45,9 +45,9 @@ that phase.
 Every port delay of the block is counted from the mean arrival of its
 clock at the block's own port registers. The fabric and the array must
 therefore be clocked with the same insertion delay as those registers.
-In T4 with R5 the core registers and SRAMs arrive at 485.1 ps on
-average at SS and 325.0 ps at FF, and the control registers at
-392.7 ps at SS and 251.0 ps at FF, after the clock pins (clock table
+In T6 with R5 the core registers and SRAMs arrive at 485.6 ps on
+average at SS and 325.3 ps at FF, and the control registers at
+392.3 ps at SS and 250.8 ps at FF, after the clock pins (clock table
 below). The budgets are 470 ps outside the block on the AXI4 read port,
 330 ps on the array edge and 1,040 ps on AXI4-Lite.
 
@@ -101,23 +101,39 @@ the next start.
 Hand-off views
 ==============
 
-``make views-slice gds-slice views-top gds-top`` writes the views below
-into each level's build folder. Liberty views are written with one
-corner loaded in each session and from constraints without a driving
-cell on the clock, so the fast view keeps the fast clock-to-output.
+Each level's views are written into its build folder by the make
+targets below. Liberty views are written with one corner loaded in each
+session and from constraints without a driving cell on the clock, so
+the fast view keeps the fast clock-to-output.
 
-==========================  ==================================================
-File                        Content
-==========================  ==================================================
-``final.gds``               layout; the top's holds the slices' own layout
-``views/NAME.lef``          abstract with pins and obstructions
-``views/NAME_slow.lib``     timing model at SS, 0.63 V, 100 C
-``views/NAME_typical.lib``  timing model at TT
-``views/NAME_fast.lib``     timing model at FF
-``views/NAME.v``            final netlist with scan and clock tree
-``views/NAME.spef``         extracted parasitics
-``views/NAME.sdc``          constraints of the functional mode as applied
-==========================  ==================================================
+==========================  ==========================  ==================================================
+File                        Make target                 Content
+==========================  ==========================  ==================================================
+``final.gds``               ``gds-slice``, ``gds-top``  layout; the top's holds the slices' own layout,
+                                                        so it is the assembled block
+``views/NAME.lef``          ``views-slice``,            abstract with pins and obstructions
+                            ``views-top``
+``views/NAME_slow.lib``     same                        timing model at SS, 0.63 V, 100 C
+``views/NAME_typical.lib``  same                        timing model at TT
+``views/NAME_fast.lib``     same                        timing model at FF
+``views/NAME.v``            same                        final netlist with scan and clock tree
+``views/NAME.spef``         same                        extracted parasitics
+``views/NAME.sdc``          same                        constraints of the functional mode as applied
+==========================  ==========================  ==================================================
+
+NAME is ``kvg_slice`` in ``build/kvg_slice/`` and ``cooma_kvg`` in
+``build/cooma_kvg/``. The figures in these notes come from slice R5 and
+top T6, whose views are rebuilt by the same targets from the committed
+files.
+
+Some views are estimates. The kit gives the two SRAM macros a typical
+timing view only, so every path through an SRAM in the slow and fast
+views of both levels is timed at typical delay. The top's netlist, SPEF
+and Liberty views treat each slice as a block and take its timing from
+the slice's own Liberty views, so the top's views hold the slices only
+as abstracts; flat timing reads both levels' netlists and SPEF
+instead. Power and static drop count each SRAM at the 2.5 mW that the
+specification gives.
 
 Slice port budgets
 ==================
@@ -165,7 +181,7 @@ in ``build/``. ``SLICE_DIR`` and ``TOP_DIR`` name other databases, and
 files. The script fails on a missing file, a figure line that it cannot
 read and a port that one level times and the other does not.
 
-The committed budget files were written from slice R5 in top T4. The
+The committed budget files were written from slice R5 in top T6. The
 margin of each placement against the budget is given below, in ps, as
 late / early margin, from ``build/checks/port_budget/budget_margins.rst``
 of that run. The late margin is the budget less the placement's latest
@@ -176,18 +192,18 @@ the budget. Each interface is shown at its worst bus, so a margin near
 ================  =====  =============  =============  =============  =============
 Interface         Mode   u_slice0       u_slice1       u_slice2       u_slice3
 ================  =====  =============  =============  =============  =============
-Staging writes    func   0.1 / 51.9     59.8 / 2.1     103.1 / 0.2    5.3 / 4.6
-Tile commands     func   0.1 / 40.7     118.4 / 0.6    69.6 / 16.3    0.1 / 56.9
-Credits           func   87.1 / 68.5    228.7 / 0.1    113.8 / 35.0   0.4 / 107.3
-Operand stream    func   0.9 / 5.3      3.1 / 0.2      0.9 / 0.1      0.1 / 0.8
-Reset             func   93.7 / 68.9    221.3 / 0.2    93.5 / 66.7    0.3 / 112.1
-Scan              func   0.3 / 57.6     92.2 / 0.5     83.9 / 17.1    0.5 / 53.1
-Staging writes    shift  0.0 / 51.3     59.8 / 2.5     103.1 / 0.1    5.3 / 5.0
-Tile commands     shift  0.1 / 40.1     118.4 / 0.0    69.6 / 15.7    0.0 / 56.3
-Credits           shift  87.1 / 69.1    228.7 / 0.6    113.8 / 35.5   0.4 / 107.9
-Operand stream    shift  0.8 / 5.3      3.0 / 0.3      0.8 / 0.0      0.2 / 0.9
-Reset             shift  93.7 / 69.3    221.3 / 0.6    93.5 / 67.1    0.3 / 112.5
-Scan              shift  0.2 / 57.7     92.1 / 0.4     83.8 / 17.0    0.7 / 53.2
+Staging writes    func   0.0 / 57.0     52.7 / 7.4     107.4 / 0.0    17.3 / 3.3
+Tile commands     func   0.9 / 41.7     99.2 / 0.2     67.6 / 19.7    0.0 / 57.5
+Credits           func   85.6 / 76.9    245.5 / 0.3    152.9 / 36.5   0.2 / 121.0
+Operand stream    func   10.5 / 0.1     7.0 / 2.4      3.6 / 0.6      0.0 / 1.1
+Reset             func   63.8 / 59.9    179.1 / 0.4    88.9 / 50.3    0.4 / 90.5
+Scan              func   0.1 / 51.6     109.2 / 0.7    100.6 / 14.3   0.1 / 51.0
+Staging writes    shift  0.0 / 57.4     52.7 / 7.8     107.4 / 0.4    17.2 / 3.7
+Tile commands     shift  0.8 / 41.1     99.2 / 0.1     67.6 / 20.1    0.0 / 57.9
+Credits           shift  85.7 / 76.5    245.5 / 0.0    152.9 / 36.0   0.3 / 120.6
+Operand stream    shift  10.1 / 0.6     7.3 / 1.9      4.0 / 0.1      0.0 / 1.6
+Reset             shift  63.8 / 60.3    179.1 / 0.8    88.9 / 50.8    0.4 / 90.9
+Scan              shift  0.7 / 51.1     109.9 / 0.2    101.2 / 13.8   0.5 / 50.4
 ================  =====  =============  =============  =============  =============
 
 Every margin is at least 0, so each placement meets the budget. The
@@ -197,8 +213,8 @@ and reset budgets by slice 3.
 Several budgets are easier than the port entries of the slice's sign-off
 configuration, which ask for a minimum of at most 0 ps and a maximum of
 at least 400 ps on the operand stream and 500 ps elsewhere. For example
-``op_data`` has a maximum of 363 ps and a minimum of 9 ps, and every
-input has a minimum above 0 ps but ``op_ready`` (-16 ps). Those entries must
+``op_data`` has a maximum of 365 ps and a minimum of 7 ps, and every
+input has a minimum above 0 ps, the lowest being ``op_ready`` (12 ps). Those entries must
 follow the budgets before a budget file replaces the slice's own
 constraints in sign-off.
 
@@ -218,17 +234,17 @@ the worst port group.
 ==============  ==========  ==========  ============================  ============================
 Mode, corner    Setup       Hold        Worst port group, setup       Worst port group, hold
 ==============  ==========  ==========  ============================  ============================
-func, SS        +17.6       +20.6       ``scan_in`` +72.6             ``op_ready`` +50.2
-func, FF        +201.4      -2.3 (2)    ``scan_out`` +201.4           ``op_ready`` -2.3
-shift, SS       +7,466.7    +20.6       ``scan_in`` +7,466.7          ``op_ready`` +49.1
-shift, FF       +7,588.9    +0.3        ``scan_out`` +7,588.9         ``op_ready`` +0.3
+func, SS        +17.6       +20.6       ``op_ready`` +38.4            ``scan_in`` +66.7
+func, FF        +189.7      +5.5        ``op_ready`` +189.7           ``op_ready`` +25.7
+shift, SS       +7,430.4    +20.6       ``op_ready`` +7,430.4         ``scan_in`` +66.5
+shift, FF       +7,574.2    +5.5        ``op_ready`` +7,574.2         ``credit_tile`` +25.8
 ==============  ==========  ==========  ============================  ============================
 
-The two failing endpoints lie behind ``op_ready``. Flat timing of T4
-with R5 misses hold by 1.0 ps on the same path in slice 3 at FF
-(``op3_ready`` to ``u_slice3/op_data[215]_reg``), and the bus budget,
-which takes the worse corner and the worse edge, leaves the slice alone
-1.3 ps below that. Every other port group holds.
+Every mode and corner passes. The whole-slice hold figures at FF are
+internal paths of the slice, which its own sign-off also reads
+(+5.5 ps). Against the budgets taken earlier from T4, the same slice
+missed hold by 2.3 ps behind ``op_ready`` at FF, the path at
+``op3_ready`` that T4 missed in flat timing.
 
 Clock table
 ===========
@@ -244,53 +260,53 @@ path across the boundary each way. It fails when core skew is over
 and when a slice clock port, a bank pair or a crossing path is not
 found.
 
-An excerpt of the table at SS for slice R5 in top T4 follows
+An excerpt of the table at SS for slice R5 in top T6 follows
 (``build/checks/clock_table.txt`` of that run). The bank pairs and
-registers of slices 1 to 3 lie within 10 ps of those of slice 0 with the
+registers of slices 1 to 3 lie within 11 ps of those of slice 0 with the
 same spread, and they are left out here.
 
 ::
 
     group                                          clock     sinks      min     mean      max   spread
-    u_slice0 clock port                            clk           1    188.6    188.6    188.6      0.0
-    u_slice1 clock port                            clk           1    192.5    192.5    192.5      0.0
-    u_slice2 clock port                            clk           1    189.9    189.9    189.9      0.0
-    u_slice3 clock port                            clk           1    196.6    196.6    196.6      0.0
-    u_slice0 SRAMs, pair 0 key ping                clk           2    477.9    501.2    524.5     46.6
-    u_slice0 SRAMs, pair 1 key pong                clk           2    502.6    503.0    503.4      0.8
-    u_slice0 SRAMs, pair 2 value ping              clk           2    480.9    483.0    485.1      4.3
-    u_slice0 SRAMs, pair 3 value pong              clk           2    500.4    500.5    500.5      0.0
-    top destination table (fakeregfile_128x64)     clk           4    452.0    452.9    454.0      1.9
-    top page-number cache (fakeram_256x64)         clk           2    455.9    462.8    469.8     13.9
-    top registers, centre region                   clk        5485    445.3    464.5    479.8     34.5
-    top registers, north channel                   clk         786    463.0    468.9    480.6     17.6
-    u_slice0 registers                             clk        6826    456.2    487.2    514.0     57.8
-    top control registers                          ctl_clk     208    389.3    392.7    396.4      7.1
+    u_slice0 clock port                            clk           1    188.1    188.1    188.1      0.0
+    u_slice1 clock port                            clk           1    192.7    192.7    192.7      0.0
+    u_slice2 clock port                            clk           1    188.2    188.2    188.2      0.0
+    u_slice3 clock port                            clk           1    198.9    198.9    198.9      0.0
+    u_slice0 SRAMs, pair 0 key ping                clk           2    477.5    500.7    524.0     46.6
+    u_slice0 SRAMs, pair 1 key pong                clk           2    502.2    502.6    503.0      0.8
+    u_slice0 SRAMs, pair 2 value ping              clk           2    480.4    482.6    484.7      4.3
+    u_slice0 SRAMs, pair 3 value pong              clk           2    500.0    500.0    500.0      0.0
+    top destination table (fakeregfile_128x64)     clk           4    455.9    456.7    457.4      1.6
+    top page-number cache (fakeram_256x64)         clk           2    457.6    463.9    470.2     12.6
+    top registers, centre region                   clk        5485    448.8    466.4    481.4     32.7
+    top registers, north channel                   clk         786    463.4    472.9    486.0     22.6
+    u_slice0 registers                             clk        6826    455.7    486.8    513.5     57.8
+    top control registers                          ctl_clk     208    389.4    392.3    396.3      6.9
 
-    core domain, registers and SRAMs               clk       33613    445.3    485.1    532.2     86.9
-    control domain, registers                      ctl_clk     208    389.3    392.7    396.4      7.1
+    core domain, registers and SRAMs               clk       33613    448.8    485.6    534.5     85.8
+    control domain, registers                      ctl_clk     208    389.4    392.3    396.3      6.9
 
     hold across the boundary, worst path              slack  start point, end point
-    top to slice                                      106.2  stg_data[128]_reg/QN
+    top to slice                                      113.9  stg_data[128]_reg/QN
                                                              u_slice1/staged_data[0]_reg/D
-    slice to top                                      100.3  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
+    slice to top                                       90.9  u_slice1/u_read.gen_stream[1].u_stream.command_taken_reg/QN
                                                              u_tile_dispatch.credit_tile_q[3]_reg/D
 
     check                                             value    limit  result
-    core insertion                                    532.2      595  ok
-    control insertion                                 396.4      420  ok
-    core skew                                          86.9      100  ok
+    core insertion                                    534.5      595  ok
+    control insertion                                 396.3      420  ok
+    core skew                                          85.8      100  ok
 
     result                                         PASS
 
-At FF the slice ports arrive at 123.8 to 136.0 ps, the latest core sink
-at 377.5 ps, and the core skew is 83.0 ps. The worst crossings at FF are
-+29.6 ps from the top's ``stg_data[381]_reg`` into a slice and +43.2 ps
+At FF the slice ports arrive at 122.1 to 138.2 ps, the latest core sink
+at 379.7 ps, and the core skew is 85.0 ps. The worst crossings at FF are
++32.0 ps from the top's ``stg_data[381]_reg`` into slice 2 and +34.2 ps
 from ``u_slice1/u_read.gen_stream[0].u_stream.command_taken_reg`` to the
 top's tile dispatcher.
 
-The top's registers arrive about 25 ps ahead of the slices' at SS
-(464.5 ps against 487.2 to 494.9 ps), although the tree builder placed
+The top's registers arrive about 20 to 30 ps ahead of the slices' at SS
+(466.4 ps in the centre region against 485.5 to 497.3 ps), although the tree builder placed
 them with the slices. Routing made the top's own tree faster than the
 global-route estimate by 19 ps, and the trunk to the slices did not
 change. Core skew stays within its limit, and this offset is an open
@@ -299,19 +315,10 @@ item of the flow.
 Open items
 ==========
 
-The block is not signed off. The items below are open in the best
-routed pair, slice R5 and top T4, and each stands with its figure and
-cause in ``signoff/pending``.
-
-=====================================  =========================================
-Item                                   Figure
-=====================================  =========================================
-top hold at FF, both modes             -0.7 ps at ``op3_ready`` into
-                                       ``u_slice3/op_ready`` (1 endpoint)
-flat hold at FF, func                  -1.0 ps at ``op3_ready`` into
-                                       ``u_slice3/op_data[215]_reg``
-slice against its port budgets         hold -2.3 ps at FF on ``op_ready``
-=====================================  =========================================
-
-Until they are closed, the top's hand-off views carry its hold miss at
-``op3_ready``.
+No miss is left in the best routed pair, slice R5 and top T6. The slice
+gave SIGNOFF PASS, and the top's sign-off passed every check but one
+pending row that had nothing left under it, which is now removed.
+Flat timing, the clock table, the scan shift, the four-state check, the
+layout targets and the port budgets pass on the pair. The block is
+signed off only by a run of ``make signoff`` from a clean checkout, and
+the README gives the state of that run.

@@ -559,3 +559,88 @@ the top. The next run answers that with a larger hold margin for the
 top after global route, or an estimate of the top's clock and short
 data wires brought closer to extraction.
 
+
+Top T6
+------
+
+T5's miss was on a path of two registers with no cell between them,
+``u_walker.tag_q[163]_reg/QN`` straight into
+``u_read_issue.page_high_next_q[33]_reg/SI``, and the threshold swaps
+after routing had left it at -7.8 ps although the launching register
+had a slower twin. The swap stage took each failing path's cells from
+the timer and looked them up in the database by the timer's name. The
+database keeps a register's bus index escaped (``tag_q\[163\]_reg``)
+and the timer gives it plain, so the lookup failed for every register
+and only buffers and gates were ever tried. The stage now takes the
+database instance from the timer's cell (commit ec5bb61).
+
+T6 is T5's routed database through the post-route stages of ec5bb61,
+built with ``make -o`` on every earlier file of T5's build folder, so
+placement, tree and wires are T5's. The swap stage changed 98 cells, 70
+of them registers from LVT to RVT, and moved hold at FF from -7.8 to
++0.4 ps with setup at SS unchanged:
+
+.. code-block:: text
+
+   timing_eco: hold round 1, 96 cells one flavour slower
+   timing_eco: hold round 2, 2 cells one flavour slower
+   timing_eco: hold round 3, 0 cells one flavour slower
+   timing_eco: setup at SS 3.4 to 3.4 ps, hold at FF -7.8 to 0.4 ps, 98 cells swapped
+
+The worst hold endpoint is now ``stg_data[134]_reg/SI`` from
+``scan_in[16]`` (+0.35 ps at FF in the flow's timing), whose three buffers and register are
+already RVT, so no swap is left on it. The hop of T5 holds with
++5.5 ps.
+
+Buffers on the routed database were also tried on a copy of T5, with the
+nets of the new buffers routed alone. ``repair_timing -hold`` with a
+margin of 10 ps on extracted parasitics added 122 buffers and changed
+244 nets. Every net in the database still had its guides from global
+route, and the router routes again each net that has guides, which is
+why the earlier try assigned tracks for every net. With the guides
+cleared on the 29,792 untouched routed nets, track assignment took only
+the changed nets (807 vertical wires), but each pass of the router still
+visited the whole die, about 26 minutes a pass at six threads, most of
+it on the four slice regions:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 525.    (first pass, 26 min 32 s)
+   [INFO DRT-0199]   Number of violations = 265.    (second pass)
+
+It was stopped there, since the swaps had closed the miss without a new
+wire, and the buffer stage is not in the flow.
+
+Sign-off of T6 (``signoff run signoff/cooma_kvg.toml -j 5``) gave
+SIGNOFF FAIL with 28 checks passed. The slack check failed only on the
+pending hold row, under which nothing failed any more, and every timing
+item passed, the worst being hold at FF from ``scan_in[16]`` to
+``stg_data[134]_reg/SI``. With the pending rows removed, ``signoff run
+--only slack`` on the same database passed the slack check.
+
+.. code-block:: text
+
+   pass hold/func/FF: 0.002901 ns (at least 0), scan_in[16] to stg_data[134]_reg/SI
+   fail pending/hold/*: nothing fails under the pending row cooma_kvg:slack:hold/*: remove the row
+
+=========================================  ==============  ==============
+Top, routed                                T5              T6
+=========================================  ==============  ==============
+setup at SS, sign-off                      +3.4 ps         +3.4 ps
+hold at FF, sign-off                       -7.8 ps (1)     +2.9 ps
+flat setup at SS, func                     +3.4 ps         +3.4 ps
+flat hold at FF, func / shift              -7.8 / -7.8 ps  +5.4 / +5.4 ps
+worst cross-boundary hold at FF            not kept        +32.0 / +34.2 ps
+core skew, both levels, SS / FF            85.8 ps         85.8 / 85.0 ps
+core insertion, latest sink, SS            534.5 ps        534.5 ps
+static drop, top, VDD / VSS                1.75 / 1.48%    1.75 / 1.48%
+power at TT, workload                      311.5 mW        311.5 mW
+slice R5 against the budgets of T6         not committed   all pass
+hold buffers, share of cell area           6.72%           6.72%
+SLVT share of cells                        7.83%           7.82%
+=========================================  ==============  ==============
+
+The cross-boundary pair is top to slice and slice to top. Slice R5
+against the budgets taken from R5 in T6 passes in both modes at both
+corners: hold at FF +5.5 ps over the whole slice and +25.7 ps at
+``op_ready``, setup at SS +17.6 ps.

@@ -35,6 +35,7 @@ R5    kvg_slice   routed     +17.6     0         +5.5 FF   0         0          
 T3    cooma_kvg   routed     +13.7     0         +1.0 FF   0         0          87,120      closure.rst
 T4    cooma_kvg   routed     +7.1      0         -0.7 FF   0         0          87,228      closure.rst
 T5    cooma_kvg   routed     +3.4      0         -7.8 FF   0         0          87,231      closure.rst
+T6    cooma_kvg   routed     +3.4      0         +2.9 FF   0         0          87,231      closure.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -49,7 +50,9 @@ design area was not read before its build folder was lost. R5 is R4's
 flow built again from a fresh clone, with the same figures. T3 ran the
 top's flow of commit 0445cee around R5; its slack and hold columns are
 its sign-off's. T4 and T5 ran the top's flows of commits 17273ec and
-627bc34 around R5 in the same way.
+627bc34 around R5 in the same way. T6 is T5's routed database through
+the post-route stages of commit ec5bb61 (``make -o`` on T5's earlier
+files).
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
