@@ -36,6 +36,8 @@ T3    cooma_kvg   routed     +13.7     0         +1.0 FF   0         0          
 T4    cooma_kvg   routed     +7.1      0         -0.7 FF   0         0          87,228      closure.rst
 T5    cooma_kvg   routed     +3.4      0         -7.8 FF   0         0          87,231      closure.rst
 T6    cooma_kvg   routed     +3.4      0         +2.9 FF   0         0          87,231      closure.rst
+R6    kvg_slice   routed     +17.6     0         +5.5 FF   0         0          10,617      release-1.0.rst
+T7    cooma_kvg   routed     +3.1      0         +4.1 FF   0         0          87,231      release-1.0.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -52,7 +54,8 @@ top's flow of commit 0445cee around R5; its slack and hold columns are
 its sign-off's. T4 and T5 ran the top's flows of commits 17273ec and
 627bc34 around R5 in the same way. T6 is T5's routed database through
 the post-route stages of commit ec5bb61 (``make -o`` on T5's earlier
-files).
+files). R6 and T7 are release 1.0, one ``make signoff`` in a fresh clone
+that stands for commit 948455d.
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
