@@ -10,7 +10,7 @@ Run
 Release 1.0 was built by one ``make signoff`` on eight threads
 (``NUM_THREADS=8``, the default) in a fresh clone with an empty build
 folder. It started at 06:51 UTC on 2026-12-25 from commit 39c90ae and
-had reached its own checks at 13:22 UTC. While make was still in the slice's stages, the
+ended at 13:51 UTC with exit status 0. While make was still in the slice's stages, the
 clone was brought forward twice with ``git pull``: to ec5bb61 at 08:04,
 during the slice's detailed route, and to 948455d at 09:06, during the
 slice's repair after routing. Make takes each stage's inputs through
@@ -45,7 +45,7 @@ Verdicts
 ========
 
 The verdicts that ``make signoff`` wrote in ``build/checks/`` are
-below, as they stood at 13:22 UTC, with the own checks still running.
+below.
 
 ==========================  ================================================
 Check                       Verdict
@@ -59,6 +59,18 @@ Check                       Verdict
 ``layout_kvg_slice``        pass
 ``layout_cooma_kvg``        pass
 ``scan_kvg_slice``          pass
+``scan_cooma_kvg``          pass
+``x_rtl``, ``x_netlist``    pass
+``flat_func-slow``          pass
+``flat_func-fast``          pass
+``flat_shift-slow``         pass
+``flat_shift-fast``         pass
+``clock_slow``              pass
+``clock_fast``              pass
+``budget_func-slow``        pass
+``budget_func-fast``        pass
+``budget_shift-slow``       pass
+``budget_shift-fast``       pass
 ==========================  ================================================
 
 ``signoff run NAME.toml --release`` was run at each level on the same
@@ -66,14 +78,12 @@ build folder, each with its own output folder, once make had built and
 signed off that level (the slice at 09:57, the top at 12:23, beside
 make's own sign-off of the top). Its verdicts are below.
 
-======================================  ==========================================
-Run                                     Verdict
-======================================  ==========================================
-``signoff run signoff/kvg_slice.toml    SIGNOFF PASS kvg_slice: 28 passed
---release -j 4``
-``signoff run signoff/cooma_kvg.toml    SIGNOFF PASS cooma_kvg: 29 passed
---release -j 6``
-======================================  ==========================================
+========================================================  ===================================
+Run                                                       Verdict
+========================================================  ===================================
+``signoff run signoff/kvg_slice.toml --release -j 4``     SIGNOFF PASS kvg_slice: 28 passed
+``signoff run signoff/cooma_kvg.toml --release -j 6``     SIGNOFF PASS cooma_kvg: 29 passed
+========================================================  ===================================
 
 The lock check was not applicable in the clone, since no locked limits
 stand beside it.
@@ -96,8 +106,23 @@ power at TT, workload           65.8 mW         311.5 mW in all
 mutants, all / control          90% / 100%      100% / 90%
 ==============================  ==============  ==============
 
-The own checks' figures (flat timing, clock table, port budgets) of the
-release had not been written when this record was.
+The own checks of T7 with R6 gave the figures below, in ps.
+
+===================================  ==================  ==============
+Flat timing and clock table          SS                  FF
+===================================  ==================  ==============
+setup, func / shift                  +3.1 / +4,839.0     not judged
+hold, func / shift                   +14.9 / +14.9       +5.2 / +5.2
+cross-boundary hold, top to slice    +114.7              +31.8
+cross-boundary hold, slice to top    +90.1               +33.6
+core insertion, latest sink          534.3               379.4
+control insertion, latest sink       395.8               254.2
+core skew, both levels               85.1                84.4
+===================================  ==================  ==============
+
+R6 against the committed budgets (taken from R5 in T6) gave the same
+slacks as R5 did: setup at SS +17.6 ps, hold at FF +5.5 ps over the
+slice and +25.7 ps at ``op_ready``.
 
 Not run
 =======

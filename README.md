@@ -22,13 +22,13 @@ Version 1.0, released from commit 948455d. Its figures come from one
 `make signoff` in a fresh clone, whose record is `runs/release-1.0.rst`
 (slice run R6, top run T7).
 
-Both levels gave SIGNOFF PASS in that run, and so did `signoff run
---release` at both levels on the same build. The block is signed off
-when the project's own checks of the same run pass too; those that had
-finished when this was written (layout targets of both levels and the
-slice's scan shift) passed, and the record lists them. The flat-timing,
-clock-table and budget rows of the table below are still those of R5
-with T6.
+The block is **signed off**. Both levels gave SIGNOFF PASS in that
+run, every one of the project's own checks passed (layout targets,
+scan shift through all 20 chains, the four-state check on the RTL and
+the netlists, flat timing in both modes at both corners, the clock
+table at both corners and the slice against its port budgets), and
+`signoff run --release` gave SIGNOFF PASS at both levels on the same
+build.
 
 `signoff/pending` is empty. The RTL is frozen at commit 9dea257.
 
@@ -58,12 +58,12 @@ route (``runs/release-1.0.rst``).
 | Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R6, sign-off |
 | Setup at SS, top with slice views | slack at least 0 | +3.1 ps | T7, sign-off |
 | Hold at SS and FF, top with slice views | slack at least 0 | +4.1 ps at FF | T7, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | +3.4 ps / +4,855.6 ps | T6 with R5, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | +16.5 ps / +16.5 ps | T6 with R5 |
-| Flat hold at FF, func / shift | slack at least 0 | +5.4 ps / +5.4 ps | T6 with R5 |
-| Worst cross-boundary hold | slack at least 0 | +32.0 ps top to slice, +34.2 ps slice to top (FF) | T6 with R5, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 534.5 / 396.3 ps at SS | T6 with R5 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 85.8 ps at SS, 85.0 ps at FF | T6 with R5 |
+| Flat setup at SS, func / shift | slack at least 0 | +3.1 ps / +4,839.0 ps | T7 with R6, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +14.9 ps / +14.9 ps | T7 with R6 |
+| Flat hold at FF, func / shift | slack at least 0 | +5.2 ps / +5.2 ps | T7 with R6 |
+| Worst cross-boundary hold | slack at least 0 | +31.8 ps top to slice, +33.6 ps slice to top (FF) | T7 with R6, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 534.3 / 395.8 ps at SS | T7 with R6 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 85.1 ps at SS, 84.4 ps at FF | T7 with R6 |
 | Slice port-register skew | at most 47.15 ps | 26.5 ps at SS | R6, sign-off |
 | Clock-pin slew at TT | at most 60 ps | 43.4 ps slice, 21.1 ps top | R6, T7, sign-off |
 | Data slew at SS | at most 320 ps | met at both levels (top 273.8 ps worst) | R6, T7, sign-off |
