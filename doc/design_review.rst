@@ -218,6 +218,67 @@ judged partly wrong, and the table gives the reason.
        with R5: setup and hold are met at both corners in both modes
        (run record of the closure)
 
-The bench runs named in the two tables run in CI. The layout runs were
+Queue-empty count review
+========================
+
+Release 1.1 adds the register QUEUE_EMPTY_COUNT. Its bench checks were
+written from the specification by someone who had not written the RTL,
+working each stated delay through cases at the pins, and the faults
+below were found in the specification that way. The fixes are in the
+specification and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - Q1
+     - major
+     - The section on sizes took 16 entries to hide a block-table read of
+       792 cycles, (16 - 4) x 66. The walker reads a line only after it
+       has queued the 16 pages of the one before, 29 cycles apart, so at
+       1,500 cycles each line after the first counted 918 cycles, not
+       708.
+     - The section on sizes derives 582 cycles from the walker's refill
+       and says that a deeper queue does not raise it.
+     - ``+test=slow_table``
+   * - Q2
+     - minor
+     - The start edge E could be read as either edge of the control
+       cycle in which the write is taken, 2 ``clk`` cycles apart.
+     - E is the edge that ends that cycle.
+     - ``+test=workload``, ``+test=slow_table`` (exact count)
+   * - Q3
+     - minor
+     - The interval was defined from the last line of a page, but the
+       issuer takes a page one kind at a time, so the wording left open
+       whether a page meant one kind's 33 lines or all 66.
+     - The interval runs between consecutive page-line reads.
+     - ``+test=workload``, ``+test=slow_table``
+   * - Q4
+     - minor
+     - The rule for a block-table read in cycle b - 1 did not say whether
+       it holds for the first interval or below zero.
+     - It holds for every interval, and the count is never below zero.
+     - No run produced the case; the bench accepts it as stated
+   * - Q5
+     - minor
+     - The conditions for the table (a free tag, a free ring position)
+       could not be seen at the pins.
+     - They are stated at the pins: ARREADY high, fewer than 256 reads
+       outstanding, every tile taken when offered.
+     - The bench asserts them in every checked job
+   * - Q6
+     - minor
+     - It was not said whether the cycle in which a page enters the
+       queue is counted.
+     - That cycle is the last counted cycle of the wait.
+     - ``+test=workload``, ``+test=slow_table``
+
+The bench runs named in the three tables run in CI. The layout runs were
 first made in the first full pass of both levels, whose run record gives
 their figures.

@@ -364,8 +364,8 @@ Register map
 
 The registers are listed below. Fields not named read as 0. Counters
 and captures are cleared by a start and by ``rst_n``, and counters stop
-at their largest value rather than wrap, except LINE_COUNT and
-CYCLE_COUNT, which wrap.
+at their largest value rather than wrap, except LINE_COUNT,
+CYCLE_COUNT and QUEUE_EMPTY_COUNT, which wrap.
 
 =======  ======================  =====  =======================================================
 Offset   Register                Type   Fields
@@ -390,6 +390,8 @@ Offset   Register                Type   Fields
 0x038    LINE_COUNT              RO     R transfers since the start
 0x03C    TILE_COUNT              RO     tiles served, both kinds, zero tiles not counted
 0x040    CYCLE_COUNT             RO     cycles of ``clk`` while BUSY
+0x044    QUEUE_EMPTY_COUNT       RO     cycles of ``clk`` while BUSY in which the read issuer
+                                        had no page because the prefetch queue was empty
 =======  ======================  =====  =======================================================
 
 Reset values are 0 for every field. TOKENS of 65,536 is written as 0x10000.
@@ -409,6 +411,69 @@ above 65,536, or PAGE_STRIDE is below 4,224 bytes.
 FLUSH empties the page-number cache. It is answered with SLVERR and
 ignored while BUSY is set. A write with both bits set flushes first and
 then starts.
+
+Queue-empty count
+-----------------
+
+QUEUE_EMPTY_COUNT shows whether the prefetch queue covers the fabric's
+block-table latency on the chip. It counts each cycle of ``clk`` in which
+all of the following hold:
+
+* BUSY is set;
+* the walker still has pages of the job to place in the prefetch queue,
+  which holds from the second cycle after the start until the cycle in
+  which it queues the job's last page;
+* the read issuer has no page, neither one whose lines it is issuing nor
+  one chosen to follow;
+* the prefetch queue holds no page for either kind.
+
+The wait for the first page of a job is counted too. A cycle in which
+the issuer waits for a tag, for a free ring position in the slices or for
+the AR channel is not counted, because the issuer then holds a page or
+the queue holds one. The count is cleared by a start and by ``rst_n``.
+Apart from the wait for the first page, it is zero for a job whose
+block-table reads return within 582 cycles (the specification's section
+on sizes).
+
+Count at the pins
+~~~~~~~~~~~~~~~~~
+
+The count follows from the read addresses on the AR channel. Cycles are
+numbered by the rising edge of ``clk`` at which they begin, and a read
+appears in the cycle in which ARVALID first shows its address. A
+page-line read is any read that is not a block-table read. The table
+below holds while ARREADY is high, fewer than 256 reads are outstanding
+and the array takes each tile as soon as it is offered, so that the
+issuer never waits for a tag, the AR channel or a ring position.
+
+=========================================================  ==================
+Interval                                                   Cycles counted
+=========================================================  ==================
+from the start to the job's first page-line read at b      b - E - 6
+between page-line reads at a and b, with none between      max(0, b - a - 4)
+=========================================================  ==================
+
+E is the rising edge of ``ctl_clk`` that ends the control cycle in which
+AWVALID, AWREADY, WVALID and WREADY are all high. The constants are the
+internal delays. The walker takes the job in cycle E + 2, the first
+counted cycle. The last counted cycle of a wait is the cycle p in which
+the walker places the next page in the empty queue, and that page's
+first line appears in cycle p + 5. The issuer is left without a page from
+the cycle in which the last line of its page appears.
+
+A block-table read and a page's first line that are due in the same
+cycle go out in that order, one cycle apart, and the page's line then
+appears one cycle later than the table gives, so the count is one less.
+At the pins this cannot be told from a block-table read one cycle ahead
+of a line that was not delayed. Where a block-table read appears in
+cycle b - 1, the count for that interval is therefore the table's value
+or one less, and never below zero.
+
+A block-table line that returns in cycle r (RVALID and RREADY high)
+puts its first page in the queue in cycle r + 39, and each further page
+of the line 29 cycles after the one before while the queue has room.
+The walker reads the next block-table line only after it has queued the
+last page of the line before.
 
 Page-number cache
 -----------------

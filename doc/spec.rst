@@ -656,13 +656,24 @@ cycles of issue that one block-table line serves              1,056
 entries held back by a lead of 4 pages                        4
 ============================================================  ==========
 
-A queue of D entries therefore hides a block-table read of up to
-(D - 4) x 66 cycles, which is 792 cycles at 16 entries, 1,848 at 32 and
-2,904 at 48, against a fabric latency of about 200 cycles. At the
-planned 32 entries a whole block-table line of pages fits in the queue
-beyond the lead, so the walker can read each line while the previous
-line's 1,056 cycles of issue are still queued. The depth is set to 16 from the first synthesis
-of the project's flow, as the table below gives. Every depth leaves the
+The first estimate took a queue of D entries to hide a block-table read
+of up to (D - 4) x 66 cycles, 792 cycles at 16 entries. That holds only
+for a walker that reads ahead, and this one does not. It reads a
+block-table line only after it has queued the 16 pages of the line
+before, one every 29 cycles, and a line's first page enters the queue 39
+cycles after its beat (the interface's section on the queue-empty
+count). When the line's last page enters, the issuer has spent
+15 x 29 = 435 of the line's 1,056 cycles of issue, so the pages still
+queued cover 621 cycles, and a block-table read is hidden while it
+returns within 621 - 39 = 582 cycles. A deeper queue does not raise
+this, because the walker's refill, not the queue, sets it. It is still
+about three times the fabric latency of 200 cycles that the plan
+assumes. The bench's ``slow_table`` run, whose block-table reads take
+1,500 cycles, counts 918 queue-empty cycles for each block-table line
+after the first, which is 1,500 - 582.
+
+The depth is set to 16 from the first synthesis of the project's flow,
+as the table below gives. Every depth leaves the
 top above its planned 16,000 cells; the excess is in the walker's cache
 directory, the return pipeline and the tag pool, which the function
 needs, so nothing is cut or padded.
@@ -741,3 +752,30 @@ change: the slice met setup and hold after extraction, and the misses
 that remain are in the clock trees and the layout. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit and in the run records.
+
+Version 1.1 has the only RTL change since the freeze: the register
+QUEUE_EMPTY_COUNT. Line rate holds only while the prefetch queue covers
+the fabric's block-table latency, which the plan assumes at about 200
+cycles and which has not been measured on the chip. On a slower fabric the block
+would lose line rate with nothing to show it. The counter shows it: it
+counts the cycles of a job in which the read issuer had no page because
+the queue was empty while the walker still had pages to queue.
+
+=====================  ==================================================================
+Unit                   Change
+=====================  ==================================================================
+``kvg_walker``         output ``walking``, high while pages of the job are still to queue
+``kvg_read_issue``     output ``page_idle``, high with no current and no chosen page
+``kvg_ctl_bridge``     counter ``queue_empty_count``, cleared with the other counters
+``kvg_csr``            register QUEUE_EMPTY_COUNT at offset 0x044
+``cooma_kvg``          ``queue_starved`` from the walker, the issuer and the queue
+=====================  ==================================================================
+
+The change was made as an ECO on the routed top of release 1.0, and the
+slice was not touched. The RTL and bench changes are patches in
+``eco/``. The new logic alone (32 registers and 228 gates) is joined to
+the released netlist at the pins of named registers, placed in free
+sites beside the logic that it reads, clocked from existing leaves of the
+core tree and stitched into core chain 17, and only its nets are routed.
+Sign-off proves the joined netlist against the 1.1 RTL and compares the
+layout with the 1.0 top that it started from.

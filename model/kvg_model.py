@@ -280,3 +280,46 @@ class TileOrder:
             if self.next[KEY] >= self.tiles and self.next[VALUE] >= self.tiles:
                 self.running = False
         return outcome
+
+
+# -----------------------------------------------------------------------------
+# Queue-empty count
+# -----------------------------------------------------------------------------
+
+START_TO_FIRST_LINE = 6      # walker takes the job at E + 2, first line at p + 5
+WAIT_TO_LINE        = 4      # issuer without a page from a, next line at p + 5
+BEAT_TO_PAGE        = 39     # block-table beat to its line's first page
+PAGE_INTERVAL       = 29     # walker, from one page of a line to the next
+BLOCK_TABLE_ENTRIES = 16
+ISSUE_CYCLES        = LINES_PER_PAGE
+
+
+def queue_empty_count(start_edge, reads):
+    """Bounds of QUEUE_EMPTY_COUNT from the AR channel of one job.
+
+    reads lists (cycle, is_block_table) in the order the addresses first
+    appear. A block-table read one cycle ahead of a wait's last line may
+    have pushed that line back by one cycle, which makes the count one
+    less; the result is the pair (least, most).
+    """
+    block_cycles = {cycle for cycle, is_block_table in reads if is_block_table}
+    lines = [cycle for cycle, is_block_table in reads if not is_block_table]
+    if not lines:
+        return (0, 0)
+
+    least = most = 0
+    intervals = [(lines[0], lines[0] - start_edge - START_TO_FIRST_LINE)]
+    for earlier, later in zip(lines, lines[1:]):
+        intervals.append((later, max(0, later - earlier - WAIT_TO_LINE)))
+    for end, cycles in intervals:
+        most += cycles
+        if end - 1 in block_cycles:
+            cycles = max(0, cycles - 1)
+        least += cycles
+    return (least, most)
+
+
+def hidden_block_table_cycles():
+    """Longest block-table read that the walker's refill hides."""
+    issued = (BLOCK_TABLE_ENTRIES - 1) * PAGE_INTERVAL
+    return BLOCK_TABLE_ENTRIES * ISSUE_CYCLES - issued - BEAT_TO_PAGE

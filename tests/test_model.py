@@ -214,3 +214,32 @@ def test_lead_rule():
     for index in range(2, 16):
         assert order.take(model.VALUE, index) == model.SERVE
     assert order.take(model.VALUE, 16) == model.REFUSE
+
+
+# -----------------------------------------------------------------------------
+# Queue-empty count
+# -----------------------------------------------------------------------------
+
+def test_queue_empty_count_start_and_gaps():
+    # start accepted at edge 100, first line at 140, then a page of
+    # lines 140 to 172, a wait, and the next page from 200
+    reads = [(120, True)] + [(140 + line, False) for line in range(33)]
+    reads += [(200 + line, False) for line in range(33)]
+    assert model.queue_empty_count(100, reads) == (34 + 24, 34 + 24)
+
+
+def test_queue_empty_count_block_table_read_ahead_of_a_line():
+    reads = [(120, True), (139, True), (140, False), (141, False), (150, False)]
+    assert model.queue_empty_count(100, reads) == (34 - 1 + 5, 34 + 5)
+
+
+def test_queue_empty_count_short_gaps_count_nothing():
+    reads = [(20, False), (21, False), (23, False), (25, False)]
+    assert model.queue_empty_count(10, reads) == (4, 4)
+
+
+def test_queue_empty_count_slow_table_line():
+    # a block-table read of 1,500 cycles leaves each later line waiting
+    # for the part that the refill does not hide, as the bench counts
+    assert model.hidden_block_table_cycles() == 582
+    assert 1500 - model.hidden_block_table_cycles() == 918
