@@ -469,6 +469,13 @@ of a line that was not delayed. Where a block-table read appears in
 cycle b - 1, the count for that interval is therefore the table's value
 or one less, and never below zero.
 
+An interval between the two kinds of one page counts nothing, whatever
+the conditions above. The page stays in the queue until its second kind
+is chosen, and it is then the issuer's next page until its first line
+appears. The table does not cover an interval in which another page's
+lines come between the two kinds of one page, since that page stays
+queued meanwhile.
+
 A block-table line that returns in cycle r (RVALID and RREADY high)
 puts its first page in the queue in cycle r + 39, and each further page
 of the line 29 cycles after the one before while the queue has room.

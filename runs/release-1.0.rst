@@ -25,9 +25,8 @@ run T7.
 
 R6 repeats R5 exactly: its final DEF is the same file, byte for byte.
 The top does not repeat T5. Its stage reports are the same as T5's up
-to global route, but detailed route on eight threads came out
-differently from the same global route and the same thread count, as
-the router's own lines show:
+to global route, and both routes ran on eight threads, but detailed
+route came out differently, as the router's own lines show:
 
 .. code-block:: text
 
@@ -35,6 +34,35 @@ the router's own lines show:
    T7  [INFO DRT-0186] Done with 19289 vertical wires in 23 frboxes and 30545 horizontal wires in 6 frboxes.
    T5  [INFO DRT-0199]   Number of violations = 15441.    (first pass)
    T7  [INFO DRT-0199]   Number of violations = 15804.    (first pass)
+
+This record first said that T7 routed the same global route as T5. That
+was wrong, and the cause was found later by comparing the two builds
+stage by stage. T5's inputs, thread counts and stage commands equal
+T7's: its synthesized netlist and floorplan (taken from T3 with
+``make -o``) are byte-identical to T7's, and so are the slice views. The
+first stage that differs is the top's placement. From the same files,
+``optimize_mirroring`` flipped four different inverters, and the place
+log differs in one line:
+
+.. code-block:: text
+
+   T5  [INFO DPL-0022] HPWL after           261791.1 u
+   T7  [INFO DPL-0022] HPWL after           261791.0 u
+
+The stitch stage's legalization put those cells back alike, and every
+cell, net and global-route guide is then the same in both builds, but
+the clock tree builder stored a few leaf buffers of ``clk`` and their
+nets in another order in the database. Track assignment follows that
+order: run alone on each build's global-routed database, it repeats that
+build's line exactly, at four threads as well as eight. Two further
+placements of the top from T7's floorplan, run one after the other on
+eight threads while other jobs ran on the machine, gave a third and a
+fourth result (``Mirrored 9256 instances``, HPWL 261791.1 and 261791.3
+um, six cells flipped differently between them). The place stage, not
+the router, is what does not repeat, and a build's route repeats only
+when its placement happens to. The slice shows the same effect (R5 and
+R6 placements differ in three cells), which its stitch stage removes
+entirely.
 
 T7's route ended with no violation after 12 passes. Its hold at FF was
 -8.1 ps before the threshold swaps and +0.4 ps after them (115 cells,
