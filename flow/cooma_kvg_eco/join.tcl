@@ -58,3 +58,7 @@ set join_leaf_fanout  12
 
 # They join the nearest link of the top's core chains
 set join_chains {16 17 18}
+
+# New cells go only where held wires cover at most this share of the
+# site's M2 and V1 or V2 area
+set join_wire_share 0.10

@@ -248,8 +248,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every other wire stays, so a new cell can reach its pins only where
+# M2 above it is free. Filler under more than a set share of held M2
+# and V1 or V2 cuts is left in place, and the window grows instead.
+set region_x0 1e12
+set region_y0 1e12
+set region_x1 -1e12
+set region_y1 -1e12
+dict for {name target} $position {
+  lassign $target x y
+  set region_x0 [expr {min($region_x0, $x - 20 * $units)}]
+  set region_y0 [expr {min($region_y0, $y - 20 * $units)}]
+  set region_x1 [expr {max($region_x1, $x + 20 * $units)}]
+  set region_y1 [expr {max($region_y1, $y + 20 * $units)}]
+}
+set wire_shapes {}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set geometry [odb::dbWirePathShape_shape_get $shape]
+      if {[$geometry isVia]} {
+        set via [$geometry getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$geometry getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set box [$geometry getBox]
+      if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1
+          || [$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
+      set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+        for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+          dict lappend wire_shapes $tx,$ty $entry
+        }
+      }
+    }
+  }
+}
+
+proc wire_share {box} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set covered 0
+  set seen {}
+  for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
+    for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
+      if {![dict exists $::wire_shapes $tx,$ty]} continue
+      foreach entry [dict get $::wire_shapes $tx,$ty] {
+        if {[dict exists $seen $entry]} continue
+        dict set seen $entry 1
+        lassign $entry a b c d
+        set width  [expr {min($x1, $c) - max($x0, $a)}]
+        set height [expr {min($y1, $d) - max($y0, $b)}]
+        if {$width > 0 && $height > 0} {
+          incr covered [expr {$width * $height}]
+        }
+      }
+    }
+  }
+  expr {double($covered) / (($x1 - $x0) * ($y1 - $y0))}
+}
+
 set row     [expr {round($row_height * $units)}]
 set removed {}
+set crowded {}
 foreach inst $new_insts {
   if {![dict exists $position [$inst getName]]} {
     error "eco_join: [$inst getName] has no placed neighbour"
@@ -261,7 +330,7 @@ foreach inst $new_insts {
 
   # The window grows until the filler taken out in it covers the new
   # cells aimed into it one and a half times
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 40} {incr step} {
     set x0 [expr {round($x - $width / 2 - (1.5 + $step) * $units)}]
     set x1 [expr {round($x + $width / 2 + (1.5 + $step) * $units)}]
     set y0 [expr {round($y - (1 + $step / 3) * $row)}]
@@ -270,9 +339,13 @@ foreach inst $new_insts {
       for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
         if {![dict exists $fillers $tx,$ty]} continue
         foreach filler [dict get $fillers $tx,$ty] {
-          if {[dict exists $removed $filler]} continue
+          if {[dict exists $removed $filler] || [dict exists $crowded $filler]} continue
           set box [$filler getBBox]
           if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            if {[wire_share $box] > $join_wire_share} {
+              dict set crowded $filler 1
+              continue
+            }
             dict set removed $filler [list [$filler getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
                                            [expr {([$box yMin] + [$box yMax]) / 2}] \
                                            [expr {double([$box xMax] - [$box xMin]) * $row}]]
@@ -298,7 +371,7 @@ foreach inst $new_insts {
     if {$free >= $needed} break
   }
 }
-puts "eco_join: [dict size $removed] filler cells taken out"
+puts "eco_join: [dict size $removed] filler cells taken out, [dict size $crowded] left under wires"
 set output [open $out/reports/eco_filler_removed.txt w]
 puts $output [join [lsort [lmap entry [dict values $removed] {lindex $entry 0}]] \n]
 close $output
@@ -502,6 +575,9 @@ foreach {port entry} [concat $join_outputs] {
 }
 set output [open $out/eco_nets.txt w]
 puts $output [join [lsort [dict keys $route_nets]] \n]
+close $output
+set output [open $out/eco_cells.txt w]
+puts $output [join [lsort [lmap inst $new_insts {$inst getName}]] \n]
 close $output
 
 set output [open $out/reports/eco_join.rpt w]

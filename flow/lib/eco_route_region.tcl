@@ -1,0 +1,449 @@
+# ------------------------------------------------------------------
+#  eco_route_region.tcl    detailed route of listed nets in a region
+# ------------------------------------------------------------------
+
+source flow/lib/kit.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/layout.tcl
+source flow/lib/libraries.tcl
+
+proc seconds {} {
+  format %.1f [expr {([clock milliseconds] - $::start) / 1000.0}]
+}
+set start [clock milliseconds]
+set out $::env(OUT_DIR)
+file mkdir $out/reports
+
+# ------------------------------------------------------------------
+#  Listed nets
+# ------------------------------------------------------------------
+
+# The listed nets lose their wires. Their guides are made below as one
+# box a layer around their pins: a global route of the whole block,
+# with every other wire in place, sent some of them around the die on
+# M7 past the crowded north channel.
+read_db $out/joined.odb
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set list [open $out/eco_nets.txt]
+set names [lsort -unique [split [string trim [read $list]] \n]]
+close $list
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "region: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_db $out/eco_guides.odb
+
+# ------------------------------------------------------------------
+#  Nets released over the new cells
+# ------------------------------------------------------------------
+
+# Every other wire is held, but a held wire on M2 or a V1 or V2 cut
+# over a new cell can leave its pins no access. Such nets are routed
+# again with the listed ones, and named in the report.
+set tile [expr {5 * [$block getDbUnitsPerMicron]}]
+set cells {}
+set file [open $out/eco_cells.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set box [[$block findInst $name] getBBox]
+  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+      dict lappend cells $tx,$ty [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+close $file
+
+set release_span [expr {20 * [$block getDbUnitsPerMicron]}]
+set listed {}
+foreach name $names {
+  dict set listed $name 1
+}
+set released {}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} continue
+  $paths begin [$net getWire]
+  set over 0
+  while {!$over && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set geometry [odb::dbWirePathShape_shape_get $shape]
+      if {[$geometry isVia]} {
+        set via [$geometry getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$geometry getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set box [$geometry getBox]
+      for {set tx [expr {[$box xMin] / $tile}]} {!$over && $tx <= [$box xMax] / $tile} {incr tx} {
+        for {set ty [expr {[$box yMin] / $tile}]} {!$over && $ty <= [$box yMax] / $tile} {incr ty} {
+          if {![dict exists $cells $tx,$ty]} continue
+          foreach cell [dict get $cells $tx,$ty] {
+            lassign $cell x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+              set over 1
+              break
+            }
+          }
+        }
+      }
+      if {$over} break
+    }
+  }
+  if {!$over} continue
+
+  # Long nets stay held, since routing one again would spread the
+  # region over the die
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {[llength [$net getBTerms]] || $x1 - $x0 > $release_span || $y1 - $y0 > $release_span} continue
+  dict set released [$net getName] 1
+  odb::dbWire_destroy [$net getWire]
+}
+set names [lsort -unique [concat $names [dict keys $released]]]
+
+# Guides on every layer from M1 to the top signal layer, over the pins
+# and a margin, on the gcell grid
+set grid [$block getGCellGrid]
+lassign [$grid getGridPatternX 0] grid_x0 grid_x_count grid_x_step
+lassign [$grid getGridPatternY 0] grid_y0 grid_y_count grid_y_step
+set guide_margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set die    [$block getDieArea]
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
+    lappend layers $layer
+  }
+}
+foreach name $names {
+  set net [$block findNet $name]
+  $net clearGuides
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set x0 [expr {max([$die xMin], $grid_x0 + ($x0 - $guide_margin - $grid_x0) / $grid_x_step * $grid_x_step)}]
+  set y0 [expr {max([$die yMin], $grid_y0 + ($y0 - $guide_margin - $grid_y0) / $grid_y_step * $grid_y_step)}]
+  set x1 [expr {min([$die xMax], $grid_x0 + ($x1 + $guide_margin - $grid_x0 + $grid_x_step - 1) / $grid_x_step * $grid_x_step)}]
+  set y1 [expr {min([$die yMax], $grid_y0 + ($y1 + $guide_margin - $grid_y0 + $grid_y_step - 1) / $grid_y_step * $grid_y_step)}]
+  set area [odb::Rect]
+  $area init $x0 $y0 $x1 $y1
+  foreach layer $layers {
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
+}
+set output [open $out/reports/eco_released_nets.txt w]
+puts $output [join [lsort [dict keys $released]] \n]
+close $output
+puts "region: [dict size $released] nets released over the new cells, [seconds] s"
+
+# The session's database becomes the region's scratch copy, since the
+# router works only on it. The result is a second copy, into which the
+# routed nets are written back.
+set result [odb::dbDatabase_create]
+odb::read_db $result $out/eco_guides.odb
+set result_block [[$result getChip] getBlock]
+foreach name [dict keys $released] {
+  set net [$result_block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# ------------------------------------------------------------------
+#  Region
+# ------------------------------------------------------------------
+
+# The die of the scratch copy holds every pin and guide of the listed
+# nets, widened by a margin and snapped to the global-route grid
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+set routed {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "region: no net $name"
+  }
+  dict set routed $name 1
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+
+set dbu    [$block getDbUnitsPerMicron]
+set margin [expr {round([expr {[info exists ::env(REGION_MARGIN)] ? $::env(REGION_MARGIN) : 2.0}] * $dbu)}]
+set grid   [$block getGCellGrid]
+lassign [$grid getGridPatternX 0] grid_x0 grid_x_count grid_x_step
+lassign [$grid getGridPatternY 0] grid_y0 grid_y_count grid_y_step
+set die [$block getDieArea]
+set x0 [expr {max([$die xMin], $grid_x0 + ($x0 - $margin - $grid_x0) / $grid_x_step * $grid_x_step)}]
+set y0 [expr {max([$die yMin], $grid_y0 + ($y0 - $margin - $grid_y0) / $grid_y_step * $grid_y_step)}]
+set x1 [expr {min([$die xMax], $grid_x0 + ($x1 + $margin - $grid_x0 + $grid_x_step - 1) / $grid_x_step * $grid_x_step)}]
+set y1 [expr {min([$die yMax], $grid_y0 + ($y1 + $margin - $grid_y0 + $grid_y_step - 1) / $grid_y_step * $grid_y_step)}]
+
+# Shapes and cells within the halo of the die are kept, so that every
+# spacing rule that a new wire at the die's edge meets is still seen
+set halo [expr {round(1.0 * $dbu)}]
+set keep_x0 [expr {$x0 - $halo}]
+set keep_y0 [expr {$y0 - $halo}]
+set keep_x1 [expr {$x1 + $halo}]
+set keep_y1 [expr {$y1 + $halo}]
+
+proc kept {box} {
+  expr {[$box xMax] > $::keep_x0 && [$box xMin] < $::keep_x1 &&
+        [$box yMax] > $::keep_y0 && [$box yMin] < $::keep_y1}
+}
+
+puts [format "region: %d nets, die %.3f %.3f %.3f %.3f um" [llength $names] \
+  [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+
+# ------------------------------------------------------------------
+#  Held nets as special wires
+# ------------------------------------------------------------------
+
+# Each other net keeps its shapes near the region as special wires of
+# its own, which the router neither routes nor moves
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire NULL
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set geometry [odb::dbWirePathShape_shape_get $shape]
+        set box [$geometry getBox]
+        if {![kept $box]} continue
+        if {$swire eq "NULL"} {
+          set swire [odb::dbSWire_create $net ROUTED]
+        }
+        if {[$geometry isVia]} {
+          set via [$geometry getTechVia]
+          if {$via eq "NULL"} {
+            set via [$geometry getVia]
+          }
+          odb::dbSBox_create $swire $via {*}[$geometry getViaXY] NONE
+        } else {
+          odb::dbSBox_create $swire [$geometry getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    if {$swire ne "NULL"} {
+      incr held
+    }
+  }
+  $net setSpecial
+}
+puts "region: $held nets held as special wires, [seconds] s"
+
+# Supply shapes away from the region
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![kept $box]} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------
+#  Scratch copy cut to the region
+# ------------------------------------------------------------------
+
+# Pin access points that the released route stored are dropped first.
+# With them kept, the router's write-back into the cut database ended
+# in a heap corruption (dbITerm::setAccessPoint).
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![kept [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $routed [[$bterm getNet] getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $routed [$net getName]]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getSWires]] == 0} {
+    odb::dbNet_destroy $net
+  } elseif {[llength [$net getSWires]] == 0} {
+    $net destroySWires
+  }
+}
+foreach row [$block getRows] {
+  if {![kept [$row getBBox]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+set area [odb::Rect]
+$area init $x0 $y0 $x1 $y1
+$block setDieArea $area
+$block setCoreArea $area
+$grid resetGrid
+$grid addGridPatternX $x0 [expr {($x1 - $x0) / $grid_x_step}] $grid_x_step
+$grid addGridPatternY $y0 [expr {($y1 - $y0) / $grid_y_step}] $grid_y_step
+puts "region: [llength [$block getInsts]] cells kept, $removed removed, [llength [$block getNets]] nets, [seconds] s"
+
+# ------------------------------------------------------------------
+#  Route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_arguments [list \
+  -output_drc           $out/reports/eco_region_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose              1]
+detailed_route {*}$route_arguments
+set violations [drt::detailed_route_num_drvs]
+puts "region: routed with $violations violations, [seconds] s"
+
+# The kit has no diode cell, so violations are repaired by jumpers to
+# a higher layer and the nets routed again
+set antennas [check_antennas -report_file $out/reports/eco_region_antennas.rpt]
+for {set pass 0} {$antennas > 0 && $pass < 3} {incr pass} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_arguments
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $out/reports/eco_region_antennas.rpt]
+}
+puts "region: $antennas nets break antenna rules, $violations violations, [seconds] s"
+
+# ------------------------------------------------------------------
+#  Wires back into the full database
+# ------------------------------------------------------------------
+
+# Junctions are numbered anew in the written wire, and block vias that
+# the router made in the scratch copy are copied by name
+proc copy_wire {wire net} {
+  set block [$net getBlock]
+  set tech  [[$block getDataBase] getTech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $wire
+  $encoder begin [odb::dbWire_create $net]
+  set junctions {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    set layer NULL
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$tech findLayer [[$decoder getLayer] getName]]
+      set rule [$decoder getRule]
+      if {$rule ne "NULL"} {
+        set rule [[$block findNonDefaultRule [[$rule getNonDefaultRule] getName]] getLayerRule $layer]
+      }
+    }
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        if {$rule ne "NULL"} {
+          $encoder newPath $layer [$decoder getWireType] $rule
+        } else {
+          $encoder newPath $layer [$decoder getWireType]
+        }
+      } $odb::dbWireDecoder_JUNCTION {
+        set junction [dict get $junctions [$decoder getJunctionValue]]
+        if {$rule ne "NULL"} {
+          $encoder newPath $junction [$decoder getWireType] $rule
+        } else {
+          $encoder newPath $junction [$decoder getWireType]
+        }
+      } $odb::dbWireDecoder_SHORT {
+        set junction [dict get $junctions [$decoder getJunctionValue]]
+        $encoder newPathShort $junction $layer [$decoder getWireType]
+      } $odb::dbWireDecoder_VWIRE {
+        set junction [dict get $junctions [$decoder getJunctionValue]]
+        $encoder newPathVirtualWire $junction $layer [$decoder getWireType]
+      } $odb::dbWireDecoder_POINT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+      } $odb::dbWireDecoder_VIA {
+        set name [[$decoder getVia] getName]
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+          set via [odb::dbVia_copy $block [$decoder getVia]]
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } $odb::dbWireDecoder_TECH_VIA {
+        set via [$tech findVia [[$decoder getTechVia] getName]]
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+      } $odb::dbWireDecoder_RECT {
+        $encoder addRect {*}[$decoder getRect]
+      } $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        set inst [$block findInst [[$iterm getInst] getName]]
+        $encoder addITerm [$inst findITerm [[$iterm getMTerm] getName]]
+      } $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+      }
+  }
+  $encoder end
+}
+
+foreach name $names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "region: net $name has no wire after routing"
+  }
+  copy_wire $wire [$result_block findNet $name]
+}
+odb::write_db $result $out/routed.odb
+puts "region: [llength $names] nets written back, [seconds] s"

@@ -1,0 +1,151 @@
+==================================
+Release 1.1 ECO: queue-empty count
+==================================
+
+.. sectnum::
+
+Change
+======
+
+Release 1.1 adds the register QUEUE_EMPTY_COUNT (interface, register
+map and the section on the queue-empty count). It is the only RTL change
+since the freeze at 9dea257, and its reason is the change request that
+it answers: the fabric's block-table latency is assumed, not measured,
+and a slower fabric would cost line rate with nothing in the block to
+show it. The change is made on the routed top of release 1.0 as an ECO.
+The slice is not touched.
+
+============================================  ==========================================
+Item                                          Where
+============================================  ==========================================
+RTL change, as a patch to a copy of ``rtl/``  ``eco/queue_empty_count_rtl.patch``
+bench change, as a patch to a copy of ``tb/`` ``eco/queue_empty_count_bench.patch``
+the new logic alone, for joining              ``eco/kvg_eco_queue_count.sv``
+join points, clock leaves and chains          ``flow/cooma_kvg_eco/join.tcl``
+join, placement, clock and scan               ``flow/lib/eco_join.tcl``
+route of the changed nets in a region         ``flow/lib/eco_route_region.tcl``
+sign-off of the top with the ECO              ``signoff/cooma_kvg_eco.toml``
+============================================  ==========================================
+
+The run below, E1, started from T7's routed database (release 1.0,
+build of commit 948455d) on the flow of this commit's parent and the
+commit itself, by ``make join-eco`` and ``make
+build/cooma_kvg_eco/routed.odb`` on eight threads.
+
+Function
+========
+
+The bench was extended from the specification, and its runs were made
+with ``signoff run signoff/cooma_kvg_eco.toml --only
+lock,design,bench,mutants,coverage``:
+
+===============================  ===================================================
+Check                            Result
+===============================  ===================================================
+bench, 12 runs on the 1.1 RTL    all pass; ``slow_table`` counts 3,379 cycles in its
+                                 first job (1,543 + 918 + 918)
+bench on the 1.0 RTL             every run fails, for example
+                                 ``BENCH FAIL cycle 6314: job 0: read of
+                                 QUEUE_EMPTY_COUNT answered 2 with 0x00000000``
+coverage                         pass (100% lines and branches)
+mutants                          pass, 100% of all modules and 90% of control
+===============================  ===================================================
+
+The first mutant run left one mutant of the new logic alive: the
+issuer's next-page term dropped from its ``page_idle`` output. It
+changes the count only when a page's second kind is chosen after a wait
+for a ring position, with the queue otherwise empty and the walker
+behind. ``slow_table`` got a third job with that case, and the interface
+the rule that such an interval counts nothing. The mutant then failed
+there:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 12998: job 2: QUEUE_EMPTY_COUNT 2453, expected 2451 from the read addresses
+
+The survivors left are the two of release 1.0. Writing the checks also
+showed that the section on sizes overstated what the queue hides (792
+cycles at 16 entries). The walker reads a block-table line only after it
+has queued the 16 pages of the one before, so the queue hides 582 cycles,
+which ``slow_table`` confirms (918 = 1,500 - 582). The specification now
+derives that figure.
+
+Netlist and placement
+=====================
+
+The new logic alone synthesizes to 260 cells, 32 of them registers
+(``make synth-eco``). It reads 30 registers of the released top at
+their QN pins, and it takes over the D pins of the 32 read-data
+registers and of the read-response register, whose old drivers become
+its inputs. Its registers carry the names that the 1.1 RTL gives them
+when synthesized whole (``queue_empty_count[N]_reg``), so that
+sign-off can prove the joined netlist against it.
+
+Each new cell starts at the centre of the existing cells that it joins.
+A first placement took the filler out around those points and left the
+legalizer only those sites; it moved no cell more than 5.2 um, but 257
+of the 260 new cells then lay under held M2 wires, and routing them left
+violations that no pass removed (below). Filler is now taken out only
+where held M2 wires and V1 or V2 cuts cover at most 10% of it, and the
+window grows until the filler taken out covers the new cells aimed into
+it one and a half times:
+
+.. code-block:: text
+
+   eco_join: 1063 filler cells taken out, 2797 left under wires
+   eco_join: new cells 28.3 um from their starts at most, queue_empty_count\[22\]_reg
+   eco_join: 32 flops into chain 17 after tile_error_count\[9\]_reg, 15.5 um of scan wire added
+   eco_join: 340 nets to route
+
+Clock and scan
+==============
+
+The 32 new registers hang on 14 existing leaves of the core register
+tree. For each register, the leaf with the latest arrival among those
+with a register within 15 um and fewer than 12 sinks was taken. Their
+arrivals at SS, read on T7's own parasitics before the join, lie between
+471.2 and 480.6 ps, inside the window of the top's own core registers
+and below the slices' registers, so they cannot widen the core skew of
+85.1 ps. The registers join core chain 17 where it adds the least wire,
+which takes it from 2,090 to 2,122 flops; the other chains keep their
+lengths.
+
+Route
+=====
+
+Only the 340 nets of the new cells and the nets that lost a pin to them
+are to be routed, with every other wire kept. Three ways were tried on
+the joined database.
+
+=====================================  =============  ==============================
+Route                                  Time a pass    Violations
+=====================================  =============  ==============================
+whole die, other nets without guides   21.5 min       1,483 after the first pass
+region of 71 x 56 um, other nets held  about 1.5 min  848, 449, 400, ... 145 after
+as special wires                                      11 passes, still falling slowly
+region of 98 x 57 um, 138 short nets   2 to 4 min     5,061, 1,143, 514, 379, 232,
+over the new cells routed again too                   202, 196, 178, 150 after 9 passes
+=====================================  =============  ==============================
+
+Over the whole die each pass visited every slice region, as in the
+earlier buffer ECO. In a region, the router works on a scratch copy of
+the database whose die is a box around the routed nets' pins, with every
+other net's shapes near the box as special wires that it neither routes
+nor moves, and the routed wires are copied back into the full database.
+With every other wire held, the remaining violations were shorts and
+end-of-line spacing on M2 between new wires and held ones over the new
+cells, so the new cells' pins had too little free M2 above them. The
+third way also routes again the 138 nets shorter than 20 um whose M2
+wires or V1 and V2 cuts lie over a new cell, and takes each routed net's
+guides as one box a layer around its pins. A global route of the whole
+block, with every other wire in place, had sent several of the new nets
+down to the south end on M7 past the crowded north channel.
+
+Open
+====
+
+E1's route had not ended without violations when this record was
+written, so the stages after it (extraction and threshold swaps,
+filler, views, GDS), the sign-off of ``cooma_kvg_eco`` and the own
+checks on the ECO'd top were not run. Release 1.1 is not built and not
+signed off; release 1.0 stays the signed-off release.
