@@ -124,8 +124,26 @@ whole die, other nets without guides   21.5 min       1,483 after the first pass
 region of 71 x 56 um, other nets held  about 1.5 min  848, 449, 400, ... 145 after
 as special wires                                      11 passes, still falling slowly
 region of 98 x 57 um, 138 short nets   2 to 4 min     5,061, 1,143, 514, 379, 232,
-over the new cells routed again too                   202, 196, 178, 150 after 9 passes
+over the new cells routed again too                   202, 196, 178, 150, 127, 52, 19,
+                                                      5 (five passes), 10, 4, 4, 2
+                                                      after 21 passes, then 2 again
 =====================================  =============  ==============================
+
+The two violations left after the 21st pass of the third way, from the
+router's report:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_01545_ net:eco_queue_count_net_142
+           bbox = (347.6470, 151.5420) - (347.6750, 151.5600) on Layer M2
+   violation type: Metal Spacing
+           srcs: inst:u_slice2 net:eco_queue_count_net_119
+           bbox = (350.7300, 146.8800) - (350.7630, 146.9440) on Layer M6
+
+One is a new wire against a held net that was not released (its pins
+lie more than 20 um apart or it has no wire over a new cell), the other
+a new M6 wire beside the top edge of slice 2's obstruction.
 
 Over the whole die each pass visited every slice region, as in the
 earlier buffer ECO. In a region, the router works on a scratch copy of
@@ -144,8 +162,16 @@ down to the south end on M7 past the crowded north channel.
 Open
 ====
 
-E1's route had not ended without violations when this record was
-written, so the stages after it (extraction and threshold swaps,
-filler, views, GDS), the sign-off of ``cooma_kvg_eco`` and the own
-checks on the ECO'd top were not run. Release 1.1 is not built and not
-signed off; release 1.0 stays the signed-off release.
+E1's route was still at two violations when this record was written,
+with passes left to run, so the stages after it (extraction and
+threshold swaps, filler, views, GDS), the sign-off of ``cooma_kvg_eco``
+and the own checks on the ECO'd top were not run. Release 1.1 is not
+built and not signed off; release 1.0 stays the signed-off release.
+
+The route stage does not yet stop on violations that remain, and it
+runs the router to its last pass; both are to be set before the next
+run. The next steps are, in order: release also the held nets named in
+the router's last violations, and keep new wires off the slices' edges
+by keeping the region's guides clear of the slice obstructions; then
+run the post-route stages and the sign-off of ``cooma_kvg_eco``, and the
+release run of 1.1 from one commit.

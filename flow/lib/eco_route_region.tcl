@@ -59,6 +59,21 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+proc pin_box {net} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  list $x0 $y0 $x1 $y1
+}
+
 set release_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set listed {}
 foreach name $names {
@@ -101,17 +116,7 @@ foreach net [$block getNets] {
 
   # Long nets stay held, since routing one again would spread the
   # region over the die
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
+  lassign [pin_box $net] x0 y0 x1 y1
   if {[llength [$net getBTerms]] || $x1 - $x0 > $release_span || $y1 - $y0 > $release_span} continue
   dict set released [$net getName] 1
   odb::dbWire_destroy [$net getWire]
@@ -134,17 +139,7 @@ foreach layer [$tech getLayers] {
 foreach name $names {
   set net [$block findNet $name]
   $net clearGuides
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
+  lassign [pin_box $net] x0 y0 x1 y1
   set x0 [expr {max([$die xMin], $grid_x0 + ($x0 - $guide_margin - $grid_x0) / $grid_x_step * $grid_x_step)}]
   set y0 [expr {max([$die yMin], $grid_y0 + ($y0 - $guide_margin - $grid_y0) / $grid_y_step * $grid_y_step)}]
   set x1 [expr {min([$die xMax], $grid_x0 + ($x1 + $guide_margin - $grid_x0 + $grid_x_step - 1) / $grid_x_step * $grid_x_step)}]
