@@ -46,14 +46,22 @@ write_db $out/eco_guides.odb
 # Every other wire is held, but a held wire on M2 or a V1 or V2 cut
 # over a new cell can leave its pins no access. Such nets are routed
 # again with the listed ones, and named in the report.
+# A held wire within reach of a new cell, on a net whose pins lie
+# within the span, is released
+set release_reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set release_span  [expr {30 * [$block getDbUnitsPerMicron]}]
 set tile [expr {5 * [$block getDbUnitsPerMicron]}]
 set cells {}
 set file [open $out/eco_cells.txt]
 foreach name [split [string trim [read $file]] \n] {
   set box [[$block findInst $name] getBBox]
-  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-      dict lappend cells $tx,$ty [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set x0 [expr {[$box xMin] - $release_reach}]
+  set y0 [expr {[$box yMin] - $release_reach}]
+  set x1 [expr {[$box xMax] + $release_reach}]
+  set y1 [expr {[$box yMax] + $release_reach}]
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend cells $tx,$ty [list $x0 $y0 $x1 $y1]
     }
   }
 }
@@ -74,7 +82,6 @@ proc pin_box {net} {
   list $x0 $y0 $x1 $y1
 }
 
-set release_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set listed {}
 foreach name $names {
   dict set listed $name 1
@@ -136,6 +143,38 @@ foreach layer [$tech getLayers] {
     lappend layers $layer
   }
 }
+# Guides keep a micron clear of the slices and SRAMs below M7, whose
+# obstructions a new wire beside them broke the spacing of in E1
+proc subtract {piece hole} {
+  lassign $piece ax0 ay0 ax1 ay1
+  lassign $hole bx0 by0 bx1 by1
+  if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} {
+    return [list $piece]
+  }
+  set pieces {}
+  if {$bx0 > $ax0} {
+    lappend pieces [list $ax0 $ay0 $bx0 $ay1]
+  }
+  if {$bx1 < $ax1} {
+    lappend pieces [list $bx1 $ay0 $ax1 $ay1]
+  }
+  if {$by0 > $ay0} {
+    lappend pieces [list [expr {max($ax0, $bx0)}] $ay0 [expr {min($ax1, $bx1)}] $by0]
+  }
+  if {$by1 < $ay1} {
+    lappend pieces [list [expr {max($ax0, $bx0)}] $by1 [expr {min($ax1, $bx1)}] $ay1]
+  }
+  return $pieces
+}
+set macro_boxes {}
+set clearance [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+
 foreach name $names {
   set net [$block findNet $name]
   $net clearGuides
@@ -144,10 +183,18 @@ foreach name $names {
   set y0 [expr {max([$die yMin], $grid_y0 + ($y0 - $guide_margin - $grid_y0) / $grid_y_step * $grid_y_step)}]
   set x1 [expr {min([$die xMax], $grid_x0 + ($x1 + $guide_margin - $grid_x0 + $grid_x_step - 1) / $grid_x_step * $grid_x_step)}]
   set y1 [expr {min([$die yMax], $grid_y0 + ($y1 + $guide_margin - $grid_y0 + $grid_y_step - 1) / $grid_y_step * $grid_y_step)}]
-  set area [odb::Rect]
-  $area init $x0 $y0 $x1 $y1
   foreach layer $layers {
-    odb::dbGuide_create $net $layer $layer $area 0
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    if {[$layer getRoutingLevel] < 7} {
+      foreach macro $macro_boxes {
+        set pieces [concat {*}[lmap piece $pieces {subtract $piece $macro}]]
+      }
+    }
+    foreach piece $pieces {
+      set area [odb::Rect]
+      $area init {*}$piece
+      odb::dbGuide_create $net $layer $layer $area 0
+    }
   }
 }
 set output [open $out/reports/eco_released_nets.txt w]
@@ -342,6 +389,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list \
   -output_drc           $out/reports/eco_region_drc.rpt \
   -drc_report_iter_step 10 \
+  -droute_end_iter      30 \
   -verbose              1]
 detailed_route {*}$route_arguments
 set violations [drt::detailed_route_num_drvs]
@@ -439,6 +487,11 @@ foreach name $names {
     error "region: net $name has no wire after routing"
   }
   copy_wire $wire [$result_block findNet $name]
+}
+# A route with violations left is kept for reading, and the stage fails
+if {$violations > 0} {
+  odb::write_db $result $out/routed_violations.odb
+  error "region: $violations violations left, see $out/reports/eco_region_drc.rpt"
 }
 odb::write_db $result $out/routed.odb
 puts "region: [llength $names] nets written back, [seconds] s"
