@@ -27,10 +27,10 @@ route of the changed nets in a region         ``flow/lib/eco_route_region.tcl``
 sign-off of the top with the ECO              ``signoff/cooma_kvg_eco.toml``
 ============================================  ==========================================
 
-The run below, E1, started from T7's routed database (release 1.0,
-build of commit 948455d) on the flow of this commit's parent and the
-commit itself, by ``make join-eco`` and ``make
-build/cooma_kvg_eco/routed.odb`` on eight threads.
+The runs below, E1 and E2, started from T7's routed database (release
+1.0, build of commit 948455d). E1 ran the flow of commit 120517a, by
+``make join-eco`` and ``make build/cooma_kvg_eco/routed.odb`` on eight
+threads, and E2 the route stage of commit a5e9932 on twelve.
 
 Function
 ========
@@ -159,19 +159,61 @@ guides as one box a layer around its pins. A global route of the whole
 block, with every other wire in place, had sent several of the new nets
 down to the south end on M7 past the crowded north channel.
 
+Second route
+============
+
+The route stage was then changed at the cause of those two (commit
+a5e9932). Held wires within 0.3 um of a new cell, on nets whose pins lie
+within 30 um, are released as well, which releases 889 nets; the
+guides below M7 keep a micron clear of the slices and SRAMs; and the
+router stops after 30 passes, with the stage failing if violations
+remain. E2 ran it on E1's joined database, on twelve threads:
+
+.. code-block:: text
+
+   region: 889 nets released over the new cells, 13.1 s
+   region: 1229 nets, die 287.280 99.180 385.320 156.600 um
+
+The router's passes, with the time of each:
+
+=====  =========  ==========
+Pass   Time       Violations
+=====  =========  ==========
+0      6 min 15   6,011
+1      4 min 54   1,263
+2      3 min 03   616
+3      3 min 49   303
+4      2 min 46   235
+5      2 min 40   182
+6      2 min 15   172
+7      2 min 40   152
+8      1 min 57   156
+9      2 min 01   99
+10     18 min 24  25
+11     11 min 33  23
+=====  =========  ==========
+
+The passes after the tenth visit larger windows and took far longer.
+E2 was stopped during its 13th pass, after about 65 minutes, so that
+this record could land; its database was not written.
+
 Open
 ====
 
-E1's route was still at two violations when this record was written,
-with passes left to run, so the stages after it (extraction and
-threshold swaps, filler, views, GDS), the sign-off of ``cooma_kvg_eco``
-and the own checks on the ECO'd top were not run. Release 1.1 is not
-built and not signed off; release 1.0 stays the signed-off release.
+E1 was stopped at two violations during its 24th pass and E2 at 23
+during its 13th, so no route of the changed nets has yet ended without
+violations. The stages after the route (extraction and threshold swaps,
+filler, views, GDS), the sign-off of ``cooma_kvg_eco``, the own checks
+on the ECO'd top and the release run of 1.1 were not run. Release 1.1
+is not built and not signed off; release 1.0 stays the signed-off
+release.
 
-The route stage does not yet stop on violations that remain, and it
-runs the router to its last pass; both are to be set before the next
-run. The next steps are, in order: release also the held nets named in
-the router's last violations, and keep new wires off the slices' edges
-by keeping the region's guides clear of the slice obstructions; then
-run the post-route stages and the sign-off of ``cooma_kvg_eco``, and the
-release run of 1.1 from one commit.
+The next steps are, in order: run E2's route to its end and read what
+remains; if the same short and spacing cases stay, release the held
+nets that the router's last report names and route only those again,
+which costs one short run; then the post-route stages and the sign-off
+of ``cooma_kvg_eco``, whose frozen check is expected to need the removed
+filler cells under ``except`` with their reason, and the release run of
+1.1 from one commit. The figures the release must give for the review
+findings (router lines against the base build's, ``--record`` at both
+levels, the new registers in the clock table) come from that run.

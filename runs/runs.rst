@@ -39,6 +39,7 @@ T6    cooma_kvg   routed     +3.4      0         +2.9 FF   0         0          
 R6    kvg_slice   routed     +17.6     0         +5.5 FF   0         0          10,617      release-1.0.rst
 T7    cooma_kvg   routed     +3.1      0         +4.1 FF   0         0          87,231      release-1.0.rst
 E1    cooma_kvg   ECO route  not run   not run   not run   --        2          not run     eco-1.1.rst
+E2    cooma_kvg   ECO route  not run   not run   not run   --        23         not run     eco-1.1.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -56,9 +57,10 @@ its sign-off's. T4 and T5 ran the top's flows of commits 17273ec and
 627bc34 around R5 in the same way. T6 is T5's routed database through
 the post-route stages of commit ec5bb61 (``make -o`` on T5's earlier
 files). R6 and T7 are release 1.0, one ``make signoff`` in a fresh clone
-that stands for commit 948455d. E1 is the ECO of release 1.1 on T7's
-routed database; its DRC column is the router's count in the ECO's
-region, and the stages after the route have not run.
+that stands for commit 948455d. E1 and E2 are the ECO of release 1.1 on T7's
+routed database, with the route stages of commits 120517a and a5e9932;
+their DRC column is the router's count in the ECO's region when each was
+stopped, and the stages after the route have not run.
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6

@@ -46,7 +46,7 @@ region. `runs/eco-1.1.rst` records it. What stands at this commit:
 | Function: bench (12 runs), coverage, mutants on the 1.1 RTL | pass (`signoff run signoff/cooma_kvg_eco.toml --only lock,design,bench,mutants,coverage`); lines and branches 100%, mutants 100% / 90% |
 | The new checks on the 1.0 RTL | every run fails, as it should |
 | Join, placement, clock and scan of the new logic (`make join-eco`, run E1 on T7) | done: 1,063 filler cells taken out, new registers on leaves arriving at 471.2 to 480.6 ps at SS, chain 17 at 2,122 flops |
-| Route of the changed nets (E1) | **open**: 2 router violations left after 21 passes in a 98 x 57 um region (about 2 min a pass), against 1,483 after the first 21.5-minute pass over the whole die |
+| Route of the changed nets (E1, E2) | **open**: E1 stopped at 2 router violations after 23 passes in a 98 x 57 um region (about 2 min a pass), against 1,483 after the first 21.5-minute pass over the whole die; E2, on the route stage of commit a5e9932 (889 nets over the new cells routed again), stopped at 23 after 12 passes |
 | Extraction, swaps, filler, views, GDS, sign-off of `cooma_kvg_eco`, own checks on the ECO'd top | not run |
 | Release run of 1.1 (`make signoff` in a fresh clone, `signoff run --release`, `--record`) | not run |
 
