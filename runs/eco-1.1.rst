@@ -208,6 +208,24 @@ on the ECO'd top and the release run of 1.1 were not run. Release 1.1
 is not built and not signed off; release 1.0 stays the signed-off
 release.
 
+A separate trial of the same region method, on a change of 40 buffers
+and 32 XOR gates (144 nets in a 24.5 x 20 um box, four threads), routed
+without violations in 1 minute 44 seconds and left the wiring of all
+29,887 other nets the same as in the start, compared as DEF text. It
+showed three limits that bear on E1 and E2:
+
+* Every ASAP7 flop has M2 in its obstruction, and SDFHx1 also in its D,
+  SE and SI pins, so a flop placed under a held M2 wire is a short that
+  the router cannot see or mend. 32 SDFHx1 placed that way gave 72
+  shorts before any routing. The counter's registers need sites with no
+  held M2 at all, or their M2 neighbours released.
+* Held clock nets lose their non-default rule in the scratch copy, so a
+  new wire may run at plain spacing beside one.
+* The router's own checker, run on the full database over the box after
+  the copy back, found 15 corner-spacing markers between new and held
+  wires and 12 end-of-line markers that the router had not reported.
+  Sign-off DRC was not run on it.
+
 The next steps are, in order: run E2's route to its end and read what
 remains; if the same short and spacing cases stay, release the held
 nets that the router's last report names and route only those again,
