@@ -302,8 +302,8 @@ ECO_PATCHES := eco/queue_empty_count_rtl.patch eco/queue_empty_count_bench.patch
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_FINAL   := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.spef $(ECO)/final.v $(ECO)/final.sdc
 ECO_HANDOFF := $(addprefix $(ECO)/views/cooma_kvg,.lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
-ECO_JOIN    := flow/lib/eco_join.tcl flow/lib/chains.tcl flow/cooma_kvg_eco/join.tcl
-ECO_ROUTE   := flow/lib/eco_route_region.tcl
+ECO_JOIN    := flow/lib/eco_join.tcl flow/lib/eco_release.tcl flow/lib/chains.tcl flow/cooma_kvg_eco/join.tcl
+ECO_ROUTE   := flow/lib/eco_route_region.tcl flow/lib/eco_release.tcl flow/lib/eco_wires.tcl flow/cooma_kvg_eco/join.tcl
 
 .PHONY: eco-src synth-eco join-eco route-eco views-eco gds-eco
 eco-src:   $(ECO_SRC)/patched
@@ -347,11 +347,16 @@ $(ECO)/joined.odb: $(call sum,$(TOP)/final.odb $(TOP)/final.spef $(ECO)/patch/sy
 	PATCH_NETLIST=$(ECO)/patch/synth.v JOIN_TABLE=flow/cooma_kvg_eco/join.tcl \
 	$(OPENROAD) flow/lib/eco_join.tcl > $(ECO)/logs/join.log 2>&1 || { tail -20 $(ECO)/logs/join.log; exit 1; }
 
-# Only the new and changed nets are routed, inside a box around them
+# Only the new and changed nets are routed, inside a box around them.
+# A round that leaves violations names the held nets in them, and the
+# next round routes those again too, where they are short.
 $(ECO)/routed.odb: $(call sum,$(ECO)/joined.odb $(ECO_ROUTE) $(TOP_LAYOUT))
-	DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) \
-	$(OPENROAD) $(ECO_ROUTE) > $(ECO)/logs/eco_region_route.log 2>&1 \
-	  || { tail -20 $(ECO)/logs/eco_region_route.log; exit 1; }
+	rm -f $(ECO)/eco_marker_nets.txt
+	for round in 1 2 3; do \
+	  DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) JOIN_TABLE=flow/cooma_kvg_eco/join.tcl \
+	  $(OPENROAD) $(ECO_ROUTE) > $(ECO)/logs/eco_region_route_$$round.log 2>&1 && exit 0; \
+	  tail -3 $(ECO)/logs/eco_region_route_$$round.log; \
+	done; exit 1
 
 # The top's own post-route stages: extraction, then threshold swaps
 $(ECO)/eco.odb: $(call sum,$(ECO)/routed.odb $(ECO_FLOW) flow/lib/timing_eco.tcl $(TOP_SDC) $(TOP_LAYOUT)) \
@@ -460,7 +465,7 @@ CHECK_TOP ?= $(ECO)
 FLAT_RUNS  := func-slow func-fast shift-slow shift-fast
 OWN_CHECKS := layout-kvg_slice layout-cooma_kvg scan-kvg_slice scan-cooma_kvg \
               x-rtl x-netlist $(addprefix flat-,$(FLAT_RUNS)) clock-slow clock-fast \
-              $(addprefix budget-,$(FLAT_RUNS))
+              $(addprefix budget-,$(FLAT_RUNS)) eco-wires
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -479,6 +484,11 @@ layout-kvg_slice:
 layout-cooma_kvg:
 	$(call own_check,layout_cooma_kvg,DESIGN=cooma_kvg DB=$(CHECK_TOP)/final.odb \
 	  REPORT=$(CHECKS)/layout_cooma_kvg.txt $(OPENROAD) checks/layout_targets.tcl)
+
+# The ECO route's copy of routed wires between databases, and the
+# comparison that judges it, on the 1.0 top's wires
+eco-wires:
+	$(call own_check,eco_wires,DB=$(TOP)/final.odb $(OPENROAD) checks/eco_wire_copy.tcl)
 
 # Scan shift through every chain of each level's final netlist
 scan-kvg_slice:

@@ -60,5 +60,12 @@ set join_leaf_fanout  12
 set join_chains {16 17 18}
 
 # New cells go only where held wires cover at most this share of the
-# site's M2 and V1 or V2 area
-set join_wire_share 0.10
+# site's M2 and V1 or V2 area, where no wire of a net that the route
+# stage keeps crosses the site, and this far from the slices and SRAMs
+# (um). The route stage routes again nets whose pins lie within the
+# span (um), and no others. A cell's search window grows by a micron
+# a step, for at most the steps given.
+set join_wire_share       0.25
+set join_window_steps     60
+set join_release_span     30.0
+set join_macro_clearance  3.0

@@ -7,6 +7,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/layout.tcl
 source flow/lib/libraries.tcl
 source flow/lib/chains.tcl
+source flow/lib/eco_release.tcl
 source $::env(JOIN_TABLE)
 
 set out $::env(OUT_DIR)
@@ -251,16 +252,32 @@ foreach inst [$block getInsts] {
 # Every other wire stays, so a new cell can reach its pins only where
 # M2 above it is free. Filler under more than a set share of held M2
 # and V1 or V2 cuts is left in place, and the window grows instead.
+# The route stage routes again a short net whose wire lies over a new
+# cell, but a long net, a clock net or a net to a port stays as it is:
+# a new cell under such a wire would short its own M2 obstruction or
+# pins to it, which the router does not check. Filler under any of
+# those is left in place too.
 set region_x0 1e12
 set region_y0 1e12
 set region_x1 -1e12
 set region_y1 -1e12
+set window_reach [expr {($join_window_steps + 5) * $units}]
 dict for {name target} $position {
   lassign $target x y
-  set region_x0 [expr {min($region_x0, $x - 20 * $units)}]
-  set region_y0 [expr {min($region_y0, $y - 20 * $units)}]
-  set region_x1 [expr {max($region_x1, $x + 20 * $units)}]
-  set region_y1 [expr {max($region_y1, $y + 20 * $units)}]
+  set region_x0 [expr {min($region_x0, $x - $window_reach)}]
+  set region_y0 [expr {min($region_y0, $y - $window_reach)}]
+  set region_x1 [expr {max($region_x1, $x + $window_reach)}]
+  set region_y1 [expr {max($region_y1, $y + $window_reach)}]
+}
+
+# The nets that the patch joins are routed again in any case
+set joined_nets {}
+foreach net [dict values $port_nets] {
+  dict set joined_nets [$net getName] 1
+}
+set release_span [expr {$join_release_span * $units}]
+proc releasable {net} {
+  expr {[dict exists $::joined_nets [$net getName]] || [eco_releasable $net $::release_span]}
 }
 set wire_shapes {}
 set path  [odb::dbWirePath]
@@ -268,6 +285,7 @@ set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set hard -1
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
@@ -281,7 +299,10 @@ foreach net [$block getNets] {
       set box [$geometry getBox]
       if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1
           || [$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
-      set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$hard < 0} {
+        set hard [expr {![releasable $net]}]
+      }
+      set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $hard]
       for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
         for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
           dict lappend wire_shapes $tx,$ty $entry
@@ -291,6 +312,28 @@ foreach net [$block getNets] {
   }
 }
 
+# Rows beside a slice or an SRAM carry its pins' wires, which are long
+# and held; new cells keep a set distance from them
+set macro_boxes {}
+set macro_clearance [expr {round($join_macro_clearance * $units)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $macro_clearance}] [expr {[$box yMin] - $macro_clearance}] \
+                            [expr {[$box xMax] + $macro_clearance}] [expr {[$box yMax] + $macro_clearance}]]
+}
+proc near_macro {box} {
+  foreach macro $::macro_boxes {
+    lassign $macro a b c d
+    if {[$box xMax] > $a && [$box xMin] < $c && [$box yMax] > $b && [$box yMin] < $d} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The share of a box under held wires; 1 where a wire that stays held
+# crosses it
 proc wire_share {box} {
   set x0 [$box xMin]
   set y0 [$box yMin]
@@ -304,16 +347,56 @@ proc wire_share {box} {
       foreach entry [dict get $::wire_shapes $tx,$ty] {
         if {[dict exists $seen $entry]} continue
         dict set seen $entry 1
-        lassign $entry a b c d
+        lassign $entry a b c d hard
         set width  [expr {min($x1, $c) - max($x0, $a)}]
         set height [expr {min($y1, $d) - max($y0, $b)}]
         if {$width > 0 && $height > 0} {
+          if {$hard} {
+            return 1.0
+          }
           incr covered [expr {$width * $height}]
         }
       }
     }
   }
   expr {double($covered) / (($x1 - $x0) * ($y1 - $y0))}
+}
+
+# Gaps are runs of touching removed filler in one row. Each cell, the
+# widest first, takes the first gap that holds it.
+proc cells_fit {pieces widths} {
+  set gaps {}
+  set run_row ""
+  set run_x0 0
+  set run_x1 0
+  foreach piece [lsort -integer -index 0 [lsort -integer -index 1 $pieces]] {
+    lassign $piece py px0 px1
+    if {$py eq $run_row && $px0 == $run_x1} {
+      set run_x1 $px1
+      continue
+    }
+    if {$run_row ne ""} {
+      lappend gaps [expr {$run_x1 - $run_x0}]
+    }
+    lassign [list $py $px0 $px1] run_row run_x0 run_x1
+  }
+  if {$run_row ne ""} {
+    lappend gaps [expr {$run_x1 - $run_x0}]
+  }
+  foreach width [lsort -integer -decreasing $widths] {
+    set placed 0
+    for {set i 0} {$i < [llength $gaps]} {incr i} {
+      if {[lindex $gaps $i] >= $width} {
+        lset gaps $i [expr {[lindex $gaps $i] - $width}]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set row     [expr {round($row_height * $units)}]
@@ -330,7 +413,7 @@ foreach inst $new_insts {
 
   # The window grows until the filler taken out in it covers the new
   # cells aimed into it one and a half times
-  for {set step 0} {$step < 40} {incr step} {
+  for {set step 0} {$step < $join_window_steps} {incr step} {
     set x0 [expr {round($x - $width / 2 - (1.5 + $step) * $units)}]
     set x1 [expr {round($x + $width / 2 + (1.5 + $step) * $units)}]
     set y0 [expr {round($y - (1 + $step / 3) * $row)}]
@@ -342,33 +425,53 @@ foreach inst $new_insts {
           if {[dict exists $removed $filler] || [dict exists $crowded $filler]} continue
           set box [$filler getBBox]
           if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            if {[wire_share $box] > $join_wire_share} {
-              dict set crowded $filler 1
+            if {[near_macro $box]} {
+              dict set crowded $filler macro
+              continue
+            }
+            set share [wire_share $box]
+            if {$share > $join_wire_share} {
+              dict set crowded $filler [expr {$share >= 1.0 ? "held" : "share"}]
               continue
             }
             dict set removed $filler [list [$filler getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
                                            [expr {([$box yMin] + [$box yMax]) / 2}] \
-                                           [expr {double([$box xMax] - [$box xMin]) * $row}]]
+                                           [expr {double([$box xMax] - [$box xMin]) * $row}] \
+                                           [$box xMin] [$box xMax] [$box yMin]]
             odb::dbInst_destroy $filler
           }
         }
       }
     }
     set free 0.0
+    set pieces {}
     foreach entry [dict values $removed] {
-      lassign $entry name fx fy area
+      lassign $entry name fx fy area px0 px1 py0
       if {$fx > $x0 && $fx < $x1 && $fy > $y0 && $fy < $y1} {
         set free [expr {$free + $area}]
+        lappend pieces [list $py0 $px0 $px1]
       }
     }
     set needed 0.0
+    set widths {}
     foreach other $new_insts {
       lassign [dict get $position [$other getName]] ox oy
       if {$ox > $x0 && $ox < $x1 && $oy > $y0 && $oy < $y1} {
         set needed [expr {$needed + 1.5 * [[$other getMaster] getWidth] * $row}]
+        lappend widths [[$other getMaster] getWidth]
       }
     }
-    if {$free >= $needed} break
+    # Free area alone is not enough: the filler taken out must also
+    # form gaps in which the cells aimed here fit, largest first
+    if {$free >= $needed && [cells_fit $pieces $widths]} break
+  }
+  if {$step == $join_window_steps} {
+    set reasons {}
+    dict for {filler reason} $crowded {
+      dict incr reasons $reason
+    }
+    error [format "eco_join: no room for %s within %d um of its start (%.1f %.1f um); filler kept: %s; taken out: %d" \
+      [$inst getName] $join_window_steps [um $x] [um $y] $reasons [dict size $removed]]
   }
 }
 puts "eco_join: [dict size $removed] filler cells taken out, [dict size $crowded] left under wires"

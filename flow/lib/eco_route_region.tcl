@@ -6,6 +6,9 @@ source flow/lib/kit.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/layout.tcl
 source flow/lib/libraries.tcl
+source flow/lib/eco_release.tcl
+source flow/lib/eco_wires.tcl
+source $::env(JOIN_TABLE)
 
 proc seconds {} {
   format %.1f [expr {([clock milliseconds] - $::start) / 1000.0}]
@@ -49,7 +52,7 @@ write_db $out/eco_guides.odb
 # A held wire within reach of a new cell, on a net whose pins lie
 # within the span, is released
 set release_reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set release_span  [expr {30 * [$block getDbUnitsPerMicron]}]
+set release_span  [expr {round($join_release_span * [$block getDbUnitsPerMicron])}]
 set tile [expr {5 * [$block getDbUnitsPerMicron]}]
 set cells {}
 set file [open $out/eco_cells.txt]
@@ -87,6 +90,7 @@ foreach name $names {
   dict set listed $name 1
 }
 set released {}
+set held_over {}
 set path  [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
@@ -94,6 +98,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} continue
   $paths begin [$net getWire]
   set over 0
+  set under ""
   while {!$over && [$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set geometry [odb::dbWirePathShape_shape_get $shape]
@@ -111,6 +116,13 @@ foreach net [$block getNets] {
             lassign $cell x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
               set over 1
+              if {[$box xMax] > $x0 + $release_reach && [$box xMin] < $x1 - $release_reach
+                  && [$box yMax] > $y0 + $release_reach && [$box yMin] < $y1 - $release_reach} {
+                set under [format "%s at %.3f %.3f um" \
+                  [expr {[$geometry isVia] ? [[$geometry getTechVia] getName] : [[$geometry getTechLayer] getName]}] \
+                  [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+                  [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+              }
               break
             }
           }
@@ -123,10 +135,38 @@ foreach net [$block getNets] {
 
   # Long nets stay held, since routing one again would spread the
   # region over the die
-  lassign [pin_box $net] x0 y0 x1 y1
-  if {[llength [$net getBTerms]] || $x1 - $x0 > $release_span || $y1 - $y0 > $release_span} continue
+  if {![eco_releasable $net $release_span]} {
+    # The router does not check a held wire against a new cell's own
+    # metal, so a held wire over a new cell is an error of the join
+    if {$under ne ""} {
+      lappend held_over "[$net getName] $under"
+    }
+    continue
+  }
   dict set released [$net getName] 1
   odb::dbWire_destroy [$net getWire]
+}
+
+# Held nets that an earlier round of this stage left in a violation
+# beside a routed net are released too, where the same rule allows
+set marked 0
+if {[file exists $out/eco_marker_nets.txt]} {
+  set file [open $out/eco_marker_nets.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $listed $name] || [dict exists $released $name]} continue
+    if {![eco_releasable $net $release_span]} continue
+    dict set released $name 1
+    incr marked
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $file
+}
+puts "region: $marked nets released from earlier rounds' markers"
+if {[llength $held_over]} {
+  error "region: held wires over new cells:\n[join $held_over \n]"
 }
 set names [lsort -unique [concat $names [dict keys $released]]]
 
@@ -410,87 +450,52 @@ puts "region: $antennas nets break antenna rules, $violations violations, [secon
 #  Wires back into the full database
 # ------------------------------------------------------------------
 
-# Junctions are numbered anew in the written wire, and block vias that
-# the router made in the scratch copy are copied by name
-proc copy_wire {wire net} {
-  set block [$net getBlock]
-  set tech  [[$block getDataBase] getTech]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set decoder [odb::dbWireDecoder]
-  set encoder [odb::dbWireEncoder]
-  $decoder begin $wire
-  $encoder begin [odb::dbWire_create $net]
-  set junctions {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    set layer NULL
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [$tech findLayer [[$decoder getLayer] getName]]
-      set rule [$decoder getRule]
-      if {$rule ne "NULL"} {
-        set rule [[$block findNonDefaultRule [[$rule getNonDefaultRule] getName]] getLayerRule $layer]
-      }
-    }
-    switch $opcode \
-      $odb::dbWireDecoder_PATH {
-        if {$rule ne "NULL"} {
-          $encoder newPath $layer [$decoder getWireType] $rule
-        } else {
-          $encoder newPath $layer [$decoder getWireType]
-        }
-      } $odb::dbWireDecoder_JUNCTION {
-        set junction [dict get $junctions [$decoder getJunctionValue]]
-        if {$rule ne "NULL"} {
-          $encoder newPath $junction [$decoder getWireType] $rule
-        } else {
-          $encoder newPath $junction [$decoder getWireType]
-        }
-      } $odb::dbWireDecoder_SHORT {
-        set junction [dict get $junctions [$decoder getJunctionValue]]
-        $encoder newPathShort $junction $layer [$decoder getWireType]
-      } $odb::dbWireDecoder_VWIRE {
-        set junction [dict get $junctions [$decoder getJunctionValue]]
-        $encoder newPathVirtualWire $junction $layer [$decoder getWireType]
-      } $odb::dbWireDecoder_POINT {
-        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
-      } $odb::dbWireDecoder_POINT_EXT {
-        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
-      } $odb::dbWireDecoder_VIA {
-        set name [[$decoder getVia] getName]
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-          set via [odb::dbVia_copy $block [$decoder getVia]]
-        }
-        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
-      } $odb::dbWireDecoder_TECH_VIA {
-        set via [$tech findVia [[$decoder getTechVia] getName]]
-        dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
-      } $odb::dbWireDecoder_RECT {
-        $encoder addRect {*}[$decoder getRect]
-      } $odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        set inst [$block findInst [[$iterm getInst] getName]]
-        $encoder addITerm [$inst findITerm [[$iterm getMTerm] getName]]
-      } $odb::dbWireDecoder_BTERM {
-        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
-      }
-  }
-  $encoder end
-}
+# The routed region is kept for reading
+write_db $out/eco_region.odb
 
+set differ 0
 foreach name $names {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} {
     error "region: net $name has no wire after routing"
   }
-  copy_wire $wire [$result_block findNet $name]
+  set target [$result_block findNet $name]
+  copy_wire $wire $target
+  if {[wire_ops $wire] ne [wire_ops [$target getWire]]} {
+    puts "region: net $name differs after the copy"
+    incr differ
+  }
 }
-# A route with violations left is kept for reading, and the stage fails
+if {$differ} {
+  error "region: $differ nets differ after the copy"
+}
+# A route with violations left is kept for reading, and the stage fails.
+# The held nets that its markers name are added to the list that the
+# next round releases.
 if {$violations > 0} {
   odb::write_db $result $out/routed_violations.odb
+  set marker_nets {}
+  if {[file exists $out/eco_marker_nets.txt]} {
+    set file [open $out/eco_marker_nets.txt]
+    foreach name [split [string trim [read $file]] \n] {
+      dict set marker_nets $name 1
+    }
+    close $file
+  }
+  set file [open $out/reports/eco_region_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}
+          && ![dict exists $routed [string map {\\ {}} $name]]} {
+        dict set marker_nets [string map {\\ {}} $name] 1
+      }
+    }
+  }
+  close $file
+  set file [open $out/eco_marker_nets.txt w]
+  puts $file [join [lsort [dict keys $marker_nets]] \n]
+  close $file
   error "region: $violations violations left, see $out/reports/eco_region_drc.rpt"
 }
 odb::write_db $result $out/routed.odb
