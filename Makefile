@@ -303,7 +303,8 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_FINAL   := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.spef $(ECO)/final.v $(ECO)/final.sdc
 ECO_HANDOFF := $(addprefix $(ECO)/views/cooma_kvg,.lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
 ECO_JOIN    := flow/lib/eco_join.tcl flow/lib/eco_release.tcl flow/lib/chains.tcl flow/cooma_kvg_eco/join.tcl
-ECO_ROUTE   := flow/lib/eco_route_region.tcl flow/lib/eco_release.tcl flow/lib/eco_wires.tcl flow/cooma_kvg_eco/join.tcl
+ECO_ROUTE   := flow/lib/eco_route_region.tcl flow/lib/eco_route_check.tcl flow/lib/eco_release.tcl \
+               flow/lib/eco_wires.tcl flow/cooma_kvg_eco/join.tcl
 
 .PHONY: eco-src synth-eco join-eco route-eco views-eco gds-eco
 eco-src:   $(ECO_SRC)/patched
@@ -311,7 +312,7 @@ synth-eco: $(ECO)/synth.v $(ECO)/patch/synth.v
 join-eco:  $(ECO)/joined.odb
 route-eco: $(ECO_FINAL)
 views-eco: $(ECO_HANDOFF)
-gds-eco:   $(ECO)/final.gds $(ECO)/final.png
+gds-eco:   $(ECO)/final.gds $(ECO)/final.png $(ECO)/eco_cells.png
 
 $(ECO_SRC)/patched: $(call sum,$(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
@@ -347,15 +348,19 @@ $(ECO)/joined.odb: $(call sum,$(TOP)/final.odb $(TOP)/final.spef $(ECO)/patch/sy
 	PATCH_NETLIST=$(ECO)/patch/synth.v JOIN_TABLE=flow/cooma_kvg_eco/join.tcl \
 	$(OPENROAD) flow/lib/eco_join.tcl > $(ECO)/logs/join.log 2>&1 || { tail -20 $(ECO)/logs/join.log; exit 1; }
 
-# Only the new and changed nets are routed, inside a box around them.
-# A round that leaves violations names the held nets in them, and the
-# next round routes those again too, where they are short.
+# Only the new and changed nets are routed, inside a box around them,
+# and the result is checked on the full database. A round that leaves
+# violations or markers names the held nets in them, which the next
+# round routes again too where they are short, and the spots beside
+# the others, which it blocks.
 $(ECO)/routed.odb: $(call sum,$(ECO)/joined.odb $(ECO_ROUTE) $(TOP_LAYOUT))
-	rm -f $(ECO)/eco_marker_nets.txt
-	for round in 1 2 3; do \
+	rm -f $(ECO)/eco_marker_nets.txt $(ECO)/eco_marker_boxes.txt
+	for round in 1 2 3 4; do \
 	  DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) JOIN_TABLE=flow/cooma_kvg_eco/join.tcl \
-	  $(OPENROAD) $(ECO_ROUTE) > $(ECO)/logs/eco_region_route_$$round.log 2>&1 && exit 0; \
-	  tail -3 $(ECO)/logs/eco_region_route_$$round.log; \
+	  $(OPENROAD) flow/lib/eco_route_region.tcl > $(ECO)/logs/eco_region_route_$$round.log 2>&1 \
+	  && DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) JOIN_TABLE=flow/cooma_kvg_eco/join.tcl \
+	  $(OPENROAD) flow/lib/eco_route_check.tcl > $(ECO)/logs/eco_route_check_$$round.log 2>&1 && exit 0; \
+	  tail -3 $(ECO)/logs/eco_region_route_$$round.log $(ECO)/logs/eco_route_check_$$round.log; \
 	done; exit 1
 
 # The top's own post-route stages: extraction, then threshold swaps
@@ -390,6 +395,13 @@ $(ECO)/final.gds: $(call sum,$(ECO)/final.def $(SLICE)/final.gds $(SLICE)/views/
 $(ECO)/final.png: $(call sum,$(ECO)/final.gds flow/lib/layout_picture.py)
 	$(KLAYOUT) flow/lib/layout_picture.py -rd gds_file=$(ECO)/final.gds -rd out=$(ECO) \
 	  -rd stem=final > $(ECO)/logs/final_picture.log 2>&1
+
+# The new cells outlined on the centre region
+$(ECO)/eco_cells.png: $(call sum,$(ECO)/final.gds flow/lib/eco_boxes.tcl flow/lib/eco_picture.py)
+	DB=$(ECO)/final.odb CELLS=$(ECO)/eco_cells.txt OUT=$(ECO)/reports/eco_cells_boxes.txt \
+	  $(OPENROAD) flow/lib/eco_boxes.tcl > $(ECO)/logs/eco_boxes.log 2>&1 || { tail -20 $(ECO)/logs/eco_boxes.log; exit 1; }
+	$(KLAYOUT) flow/lib/eco_picture.py -rd gds_file=$(ECO)/final.gds -rd boxes_file=$(ECO)/reports/eco_cells_boxes.txt \
+	  -rd out=$(ECO) > $(ECO)/logs/eco_picture.log 2>&1
 
 # ------------------------------------------------------------------
 #  Power bumps

@@ -87,7 +87,9 @@ scan path inverts), and the chains are stitched by location after
 placement and reordered by clock leaf after the clock tree. The chain
 lengths are in each level's ``reports/scan_chains_cts.rpt``: 1,706 to
 1,708 flops in each slice chain, 2,090 or 2,091 in chains 16 to 18 and
-208 in chain 19.
+208 in chain 19. In release 1.1 the 32 registers of QUEUE_EMPTY_COUNT
+join chain 17, which then holds 2,122 flops; every other chain keeps
+its length. A test program for 1.1 shifts chain 17 for 2,122 cycles.
 
 Software
 ========

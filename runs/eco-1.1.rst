@@ -197,41 +197,249 @@ The passes after the tenth visit larger windows and took far longer.
 E2 was stopped during its 13th pass, after about 65 minutes, so that
 this record could land; its database was not written.
 
+Third route, E3
+===============
+
+E1 and E2 came back to one cause, which a separate trial of the region
+method had shown: every ASAP7 flop has M2 in its obstruction, and
+SDFHx1 also in its D, SE and SI pins, so a new register under a held M2
+wire is a short between two fixed shapes, which the router neither
+checks nor mends. The join and the route were changed together (commit
+2491faf):
+
+* One rule (``flow/lib/eco_release.tcl``) says which held nets the
+  route may route again: a signal net without a non-default rule whose
+  pins lie within 30 um and reach no port, slice or SRAM.
+* The join takes filler out only where no M2 wire or V1 or V2 cut of a
+  net that the rule keeps crosses it, where the held M2 of other nets
+  covers at most 25% of it, and at least 3 um from a slice or an SRAM.
+  A cell's search window grows until the gaps that the removed filler
+  leaves, runs of touching filler in one row, hold the cells aimed into
+  it, widest first, and the join fails if 60 um is not enough.
+* The route releases every net that the rule allows whose M2, V1 or V2
+  lies within 0.3 um of a new cell, and fails if a held wire of another
+  net lies over one. A round that leaves violations names the held nets
+  in them, and the next round, of at most three, releases those too.
+* The copy of the routed wires back into the full database is checked:
+  each copied wire must decode to the same paths, points, vias, patches
+  and pins as the routed one. The first copy of a routed database with
+  patches had failed at once: the wire decoder returned a stale rule for
+  nets without one, and the patches' offsets cannot be read through its
+  Tcl call. The own check ``eco-wires`` copies 1,658 routed wires of the
+  1.0 top, 1,458 of them with patches, and finds no difference; with the
+  patch offsets swapped, it finds one on each of the 1,458.
+
+E3 is this flow on T7, run by ``make gds-eco views-eco NUM_THREADS=12``
+on the build of release 1.0 (slice R6, top T7). The join:
+
+.. code-block:: text
+
+   eco_join: 1031 filler cells taken out, 1316 left under wires
+   eco_join: new cells 16.3 um from their starts at most, queue_empty_count\[22\]_reg
+   eco_join: 32 flops into chain 17 after line_count\[12\]_reg, 2.1 um of scan wire added
+   eco_join: 339 nets to route
+
+The 32 registers hang on 14 leaves of the core register tree whose
+arrivals at SS, read on T7's parasitics, lie between 466.8 and 480.6 ps,
+and chain 17 goes from 2,090 to 2,122 flops. The route:
+
+.. code-block:: text
+
+   region: 657 nets released over the new cells
+   region: 996 nets, die 288.420 99.180 377.340 156.600 um
+   region: 10869 nets held as special wires
+   region: 25973 cells kept, 64264 removed, 12837 nets
+   region: routed with 0 violations, 679.7 s
+   region: 0 nets break antenna rules, 0 violations, 680.4 s
+   region: 996 nets written back, 686.6 s
+
+=====  =========  ==========
+Pass   Time       Violations
+=====  =========  ==========
+0      4 min 55   2,411
+1      2 min 46   286
+2      1 min 27   133
+3      0 min 47   0
+=====  =========  ==========
+
+A join and a route by hand just before the make run, with the same
+files and thread count, gave the same join figures and the same four
+counts. Of the top's 30,220 routed nets,
+996 were routed again: the 339 that the change touches and 657 short
+nets over the new cells. A check of that hand route against T7's
+``final.odb`` (a script of the trial, not in the repository) found the
+placement legal, no antenna violation on the routed nets or the whole
+top, and the DEF text of all 29,224 other nets the same as in T7.
+
+The router's own checker, run on the full database over the routed
+nets' extent (80 x 55 um), reports 229 markers. 115 lie between held
+shapes alone and come from T7's route, which the router had finished
+with none and which passed sign-off. The 114 that touch a routed net
+are 81 corner spacings, 25 end-of-line keep-outs, 5 end-of-line
+spacings and 3 M2 spacings. The router in the region did not report
+them. Sign-off's routing and DRC checks below judge the result.
+
+After the route
+===============
+
+The top's own post-route stages followed unchanged. On extracted
+parasitics, before the threshold swaps, the ECO'd top had +1.8 ps of
+setup at SS and -21.1 ps of hold at FF (TNS -107.5 ps), against +3.1
+and -8.1 ps on T7 at the same stage. The swap stage changed 75 cells'
+threshold flavour, with no wire changed, and left +9.7 ps of setup at
+SS, +14.8 ps of hold at SS and +0.3 ps of hold at FF. Filler, the
+netlist, GDS and the hand-off views were then written.
+
+The layout picture of the ECO'd top, with the new cells in black over
+M2 and M3 of the centre region, is ``doc/images/cooma_kvg_eco_cells.png``
+(``flow/lib/eco_picture.py``).
+
+Sign-off of E3
+==============
+
+``signoff run signoff/cooma_kvg_eco.toml -j 8`` on E3 ended in SIGNOFF
+FAIL: 28 checks passed, and ``routing`` and ``drc`` failed.
+
+=============  ==============================================================
+Check          Result on E3
+=============  ==============================================================
+equiv          pass: 6,511 registers and 1,132 outputs of the joined netlist
+               proved equal to the 1.1 RTL synthesized whole
+rtl, gatesim   pass
+frozen         pass: placement, pins, pin order, ports and outline unchanged
+               from T7; 260 cells added, 0 removed, 0 moved, 21 resized
+               (threshold swaps), 909 nets rerouted
+slack          pass: setup +9.7 ps at SS, hold +0.6 ps (sign-off's worst,
+               over both corners)
+bench, goals   pass, with ``bench_queue_empty_cycles`` 3,379
+ir, power      pass: 1.75% drop on VDD, 311.6 mW at TT
+lvs, grid      pass
+routing        **fail**: 91 items, all between a new or released wire and
+               a held one: corner spacing 27 on M2, 50 on M3, 2 on M4;
+               end-of-line keep-out 9 and end-of-line spacing 3 on M4
+drc            **fail**: M2.S.6 15, M3.S.6 50 (corner-to-corner spacing,
+               20 nm), M4.S.2 6 (40 nm)
+=============  ==============================================================
+
+The frozen check does not count filler as a start cell, so the filler
+taken out and put back needs no exception, and the configuration names
+none. The project's own checks, ``make own-checks`` with the default
+``CHECK_TOP`` (the ECO'd top), all 17 passed on E3:
+
+===========================================  ===============================
+Own check                                    E3
+===========================================  ===============================
+flat setup at SS, func / shift               +9.7 / +4,851.0 ps
+flat hold at SS / FF, func and shift         +14.8 / +0.6 ps
+core insertion, control insertion at SS      535.7 / 398.2 ps
+core skew at SS / FF                         86.0 / 84.9 ps
+hold buffers, SLVT share                     6.67%, 7.98%
+scan shift, every chain (chain 17 at 2,122)  pass
+four-state check, RTL and netlists           pass
+slice against its port budgets               pass
+ECO wire copy (``eco-wires``)                pass
+===========================================  ===============================
+
+In the clock table the centre region's registers now reach 487.3 ps at
+SS, against 480.7 ps in T7: the new registers' leaves carry more load.
+That is still below every slice register and SRAM, so the new registers
+set neither end of the core window. The window itself widened from 85.1
+to 86.0 ps because the slices' clock ports arrive 0.9 to 1.8 ps later
+than in T7 (slice 3's SRAMs, the latest sinks, from 534.3 to 535.7 ps),
+and the control clock's registers 1.2 ps later. No clock cell was
+changed; the route stage holds clock nets, and the likely cause, not
+proved, is coupling to new wires that run beside clock wires at plain
+spacing, since a held net loses its non-default rule in the region's
+copy.
+
+Fourth route, E4 (trials)
+=========================
+
+Every marker of E3's routing check lies between a routed wire and a
+held one, and the router in the region had reported none of them: it
+does not apply corner and end-of-line rules between its wires and
+special wires. Two changes were tried on E3's joined database, each
+route by hand with the flow's scripts on twelve threads:
+
+* Each held metal shape is also a routing obstruction of its size in
+  the region's copy, widened by the extra spacing of a non-default
+  rule (346,690 obstructions). The router then converged to 0
+  violations after 7 passes (3,954, 457, 142, 3, 2, 2, 0), in 15
+  minutes.
+* A new stage, ``flow/lib/eco_route_check.tcl``, runs the router's
+  checker on the full database over the routed nets' extent (80 x 55
+  um, 1.5 minutes) and passes only without a marker between a routed
+  net and another net. For each such marker it names the held net for
+  release in the next round where the release rule allows, and its
+  spot for a routing obstruction otherwise. Markers on one routed net
+  alone (end-of-line keep-outs between its own wires) and markers
+  between held shapes alone (115 over the box, all from T7's route) are
+  counted apart.
+
+================================  =======  =======  ==============================
+Route                             router   checker  markers between a routed net
+                                                    and another, by kind
+================================  =======  =======  ==============================
+E3, held nets as special wires    0        114      corner spacing 81, end-of-line
+                                                    keep-out 25 and spacing 5,
+                                                    M2 spacing 3
+E4 round 1, with obstructions     0        43       corner spacing 22, end-of-line
+                                                    keep-out 16 and spacing 5
+E4 round 2, 19 more nets          6 after  not run  stopped during its eighth pass
+released and 11 spots blocked     7 passes
+E4 round 2 again, the 19 nets     6 after  not run  stopped during its eleventh
+released, no spot blocked         10                pass
+                                  passes
+================================  =======  =======  ==============================
+
+In round 1, 4 of the 43 markers lie between two routed nets, which the
+router had also not reported; the others lie between a routed net and a
+held one, mostly corner spacing on M2 and end-of-line rules on M4. 35
+more lie on one routed net alone. Round 2 (4,291, 510, 152, 15, then 6
+three times) stuck at 6 violations from its fifth pass, and was
+stopped. Round 1's seven passes took 3 min 37, 3 min 11, 1 min 18,
+38 s, 2 min 18, 2 min 28 and 1 min 36, about 15 minutes with pin access.
+
+Round 1 of E4 went through the post-route stages by their recipe
+commands (setup +2.2 ps at SS and hold +0.5 ps at FF after 73 swaps)
+and ``signoff run signoff/cooma_kvg_eco.toml --only
+routing,drc,slack,frozen``: slack and frozen pass, and routing fails on
+38 items (corner spacing 15 on M2 and 3 on M4, end-of-line keep-out 15
+and end-of-line spacing 5 on M4), against the checker's 43 markers
+between two nets, of the same kinds and places for the most part. None
+of the checker's 35 markers on one routed net alone appears in
+sign-off's routing check, which is why the stage counts them apart.
+
+Round 2 was run again by hand, releasing the 19 held nets that round
+1's markers named and blocking no spot; it stuck at 6 router violations, all at
+one spot where a released net's pin meets a held wire on M2, and was
+stopped during its eleventh pass.
+
 Open
 ====
 
-E1 was stopped at two violations during its 24th pass and E2 at 23
-during its 13th, so no route of the changed nets has yet ended without
-violations. The stages after the route (extraction and threshold swaps,
-filler, views, GDS), the sign-off of ``cooma_kvg_eco``, the own checks
-on the ECO'd top and the release run of 1.1 were not run. Release 1.1
-is not built and not signed off; release 1.0 stays the signed-off
-release.
+Release 1.1 is not signed off, and release 1.0 stays the signed-off
+release. What stands:
 
-A separate trial of the same region method, on a change of 40 buffers
-and 32 XOR gates (144 nets in a 24.5 x 20 um box, four threads), routed
-without violations in 1 minute 44 seconds and left the wiring of all
-29,887 other nets the same as in the start, compared as DEF text. It
-showed three limits that bear on E1 and E2:
+* Function, netlist, placement, clock and scan of the ECO pass every
+  check that judges them (sign-off of E3 above, own checks).
+* The route of the changed nets closes in the router but not in the
+  full database's check: E3 fails sign-off's routing and DRC checks on
+  corner and end-of-line spacing between new and held wires, and the
+  obstruction method of E4 leaves 43 such markers in the checker.
+* ``make route-eco`` at this commit runs the region route with
+  obstructions and the check in up to four rounds; it fails while
+  markers remain, so no database with them goes on.
+* The release run of 1.1 (one ``make signoff`` in a fresh clone at one
+  commit), ``signoff run --release`` at both levels and the review's
+  findings 1, 3 and 4 in the release's figures were not run: the 1.0
+  release run took 7 hours on this machine, more than this session had
+  left once the route was open.
 
-* Every ASAP7 flop has M2 in its obstruction, and SDFHx1 also in its D,
-  SE and SI pins, so a flop placed under a held M2 wire is a short that
-  the router cannot see or mend. 32 SDFHx1 placed that way gave 72
-  shorts before any routing. The counter's registers need sites with no
-  held M2 at all, or their M2 neighbours released.
-* Held clock nets lose their non-default rule in the scratch copy, so a
-  new wire may run at plain spacing beside one.
-* The router's own checker, run on the full database over the box after
-  the copy back, found 15 corner-spacing markers between new and held
-  wires and 12 end-of-line markers that the router had not reported.
-  Sign-off DRC was not run on it.
-
-The next steps are, in order: run E2's route to its end and read what
-remains; if the same short and spacing cases stay, release the held
-nets that the router's last report names and route only those again,
-which costs one short run; then the post-route stages and the sign-off
-of ``cooma_kvg_eco``, whose frozen check is expected to need the removed
-filler cells under ``except`` with their reason, and the release run of
-1.1 from one commit. The figures the release must give for the review
-findings (router lines against the base build's, ``--record`` at both
-levels, the new registers in the clock table) come from that run.
+The next steps: read which of the 43 markers sign-off's DRC deck
+confirms; route the region with held nets as regular nets that the
+router may not move, if the router allows it, so that all its rules
+apply to them; or keep the flow and let the check's rounds release
+the held nets beside each marker, with the spots beside nets that
+cannot be released left open to the router rather than blocked, which
+stalled round 2.

@@ -31,10 +31,6 @@ gds   = "build/cooma_kvg_eco/final.gds"
 [frozen]
 start  = "build/cooma_kvg/final.odb"
 keep   = ["placement", "pins", "pin_order", "ports", "outline"]
-# Filler is taken out of the sites that the counter's cells take and
-# put back around them by the finish stage, under new names
-except = ["FILLER_*"]
-reason = "filler cells are removed where a new cell goes and placed again after"
 
 # ------------------------------------------------------------------
 #  Modes

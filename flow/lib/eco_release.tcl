@@ -28,3 +28,19 @@ proc eco_releasable {net span} {
   }
   expr {$x1 - $x0 <= $span && $y1 - $y0 <= $span}
 }
+
+# The names in a file of one name a line, as a dictionary; an absent
+# file gives none
+proc eco_read_names {path} {
+  set names {}
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach name [split [string trim [read $file]] \n] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $file
+  }
+  return $names
+}

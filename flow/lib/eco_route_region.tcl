@@ -150,19 +150,15 @@ foreach net [$block getNets] {
 # Held nets that an earlier round of this stage left in a violation
 # beside a routed net are released too, where the same rule allows
 set marked 0
-if {[file exists $out/eco_marker_nets.txt]} {
-  set file [open $out/eco_marker_nets.txt]
-  foreach name [split [string trim [read $file]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $listed $name] || [dict exists $released $name]} continue
-    if {![eco_releasable $net $release_span]} continue
-    dict set released $name 1
-    incr marked
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+foreach name [dict keys [eco_read_names $out/eco_marker_nets.txt]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $listed $name] || [dict exists $released $name]} continue
+  if {![eco_releasable $net $release_span]} continue
+  dict set released $name 1
+  incr marked
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  close $file
 }
 puts "region: $marked nets released from earlier rounds' markers"
 if {[llength $held_over]} {
@@ -322,7 +318,32 @@ puts [format "region: %d nets, die %.3f %.3f %.3f %.3f um" [llength $names] \
 # ------------------------------------------------------------------
 
 # Each other net keeps its shapes near the region as special wires of
-# its own, which the router neither routes nor moves
+# its own, which the router neither routes nor moves. The router does
+# not apply corner and end-of-line rules between its wires and special
+# wires (E3: 114 markers after the copy back), so each held metal shape
+# is also a routing obstruction of the same size, which it does apply
+# them to. Around a net with a non-default rule the obstruction is
+# widened by the rule's extra spacing, which the special wire has lost.
+proc obstruct {block layer x0 y0 x1 y1 grow} {
+  if {[$layer getType] ne "ROUTING"} {
+    return
+  }
+  odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+    [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+  incr ::obstructions
+}
+proc extra_spacing {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}
+}
+set obstructions 0
 set path  [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
@@ -347,10 +368,17 @@ foreach net [$block getNets] {
           if {$via eq "NULL"} {
             set via [$geometry getVia]
           }
-          odb::dbSBox_create $swire $via {*}[$geometry getViaXY] NONE
+          lassign [$geometry getViaXY] vx vy
+          odb::dbSBox_create $swire $via $vx $vy NONE
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            obstruct $block $layer [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+              [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}] [extra_spacing $net $layer]
+          }
         } else {
-          odb::dbSBox_create $swire [$geometry getTechLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          set layer [$geometry getTechLayer]
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          obstruct $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [extra_spacing $net $layer]
         }
       }
     }
@@ -361,7 +389,7 @@ foreach net [$block getNets] {
   }
   $net setSpecial
 }
-puts "region: $held nets held as special wires, [seconds] s"
+puts "region: $held nets held as special wires, $obstructions obstructions over them, [seconds] s"
 
 # Supply shapes away from the region
 foreach net [$block getNets] {
@@ -412,6 +440,26 @@ foreach row [$block getRows] {
   }
 }
 
+# The router does not apply corner and end-of-line rules between its
+# wires and the held special wires. Where the full database's check
+# found such a marker against a net that stays held, the spot is a
+# routing obstruction in this copy, so that the new wire keeps away.
+set blocked 0
+if {[file exists $out/eco_marker_boxes.txt]} {
+  set file [open $out/eco_marker_boxes.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line layer_name bx0 by0 bx1 by1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "region: no layer $layer_name in eco_marker_boxes.txt"
+    }
+    odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    incr blocked
+  }
+  close $file
+}
+puts "region: $blocked spots beside held nets blocked"
+
 set area [odb::Rect]
 $area init $x0 $y0 $x1 $y1
 $block setDieArea $area
@@ -429,7 +477,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list \
   -output_drc           $out/reports/eco_region_drc.rpt \
   -drc_report_iter_step 10 \
-  -droute_end_iter      30 \
+  -droute_end_iter      15 \
   -verbose              1]
 detailed_route {*}$route_arguments
 set violations [drt::detailed_route_num_drvs]
@@ -474,14 +522,7 @@ if {$differ} {
 # next round releases.
 if {$violations > 0} {
   odb::write_db $result $out/routed_violations.odb
-  set marker_nets {}
-  if {[file exists $out/eco_marker_nets.txt]} {
-    set file [open $out/eco_marker_nets.txt]
-    foreach name [split [string trim [read $file]] \n] {
-      dict set marker_nets $name 1
-    }
-    close $file
-  }
+  set marker_nets [eco_read_names $out/eco_marker_nets.txt]
   set file [open $out/reports/eco_region_drc.rpt]
   foreach line [split [read $file] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
@@ -498,5 +539,10 @@ if {$violations > 0} {
   close $file
   error "region: $violations violations left, see $out/reports/eco_region_drc.rpt"
 }
-odb::write_db $result $out/routed.odb
+# The full database's check (eco_route_check.tcl) judges the result
+# before it becomes routed.odb
+odb::write_db $result $out/routed_region.odb
+set output [open $out/eco_routed_nets.txt w]
+puts $output [join $names \n]
+close $output
 puts "region: [llength $names] nets written back, [seconds] s"
