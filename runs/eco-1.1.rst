@@ -318,7 +318,8 @@ routing        **fail**: 91 items, all between a new or released wire and
                a held one: corner spacing 27 on M2, 50 on M3, 2 on M4;
                end-of-line keep-out 9 and end-of-line spacing 3 on M4
 drc            **fail**: M2.S.6 15, M3.S.6 50 (corner-to-corner spacing,
-               20 nm), M4.S.2 6 (40 nm)
+               20 nm), M4.S.2 6 (40 nm), in the 208 of the die's 1,040
+               windows that the deck ran
 =============  ==============================================================
 
 The frozen check does not count filler as a start cell, so the filler
@@ -385,11 +386,14 @@ E3, held nets as special wires    0        114      corner spacing 81, end-of-li
                                                     M2 spacing 3
 E4 round 1, with obstructions     0        43       corner spacing 22, end-of-line
                                                     keep-out 16 and spacing 5
-E4 round 2, 19 more nets          6 after  not run  stopped during its eighth pass
-released and 11 spots blocked     7 passes
+E4 round 2, 19 held nets          6 after  not run  stopped during its eighth pass
+released, 11 spots blocked        7 passes
 E4 round 2 again, the 19 nets     6 after  not run  stopped during its eleventh
 released, no spot blocked         10                pass
                                   passes
+E4 round 3, 20 nets released      0        18       end-of-line keep-out 12 and
+                                                    spacing 4 on M4, corner
+                                                    spacing 2, at 6 places
 ================================  =======  =======  ==============================
 
 In round 1, 4 of the 43 markers lie between two routed nets, which the
@@ -403,8 +407,11 @@ stopped. Round 1's seven passes took 3 min 37, 3 min 11, 1 min 18,
 Round 1 of E4 went through the post-route stages by their recipe
 commands (setup +2.2 ps at SS and hold +0.5 ps at FF after 73 swaps)
 and ``signoff run signoff/cooma_kvg_eco.toml --only
-routing,drc,slack,frozen``: slack and frozen pass, and routing fails on
-38 items (corner spacing 15 on M2 and 3 on M4, end-of-line keep-out 15
+routing,drc,slack,frozen``: slack (setup +2.2 ps, hold +0.7 ps) and
+frozen pass; DRC fails on M4.S.2 alone (10 markers of the 40 nm M4
+spacing, at the end-of-line places; no M2.S.6 or M3.S.6 in the 208 of
+the die's 1,040 windows that the deck ran); and routing fails on 38
+items (corner spacing 15 on M2 and 3 on M4, end-of-line keep-out 15
 and end-of-line spacing 5 on M4), against the checker's 43 markers
 between two nets, of the same kinds and places for the most part. None
 of the checker's 35 markers on one routed net alone appears in
@@ -413,7 +420,16 @@ sign-off's routing check, which is why the stage counts them apart.
 Round 2 was run again by hand, releasing the 19 held nets that round
 1's markers named and blocking no spot; it stuck at 6 router violations, all at
 one spot where a released net's pin meets a held wire on M2, and was
-stopped during its eleventh pass.
+stopped during its eleventh pass. Round 3 also released the held net of
+that spot, as the route stage does with the nets of the router's own
+markers when it fails. The router ended with 0 after five passes
+(4,317, 437, 183, 15, 0), and the checker found 18 markers between a
+routed net and another, at six places: four end-of-line spots on M4
+(one against the port net ``s_axil_wdata[4]``, which the release rule
+keeps) and two corner spacings. 36 more lie on one routed net alone.
+The rounds were run by hand in the order that the route stage takes
+them, with its scripts; a fourth round was started with the 22 nets
+that round 3's markers name.
 
 Open
 ====
@@ -425,8 +441,10 @@ release. What stands:
   check that judges them (sign-off of E3 above, own checks).
 * The route of the changed nets closes in the router but not in the
   full database's check: E3 fails sign-off's routing and DRC checks on
-  corner and end-of-line spacing between new and held wires, and the
-  obstruction method of E4 leaves 43 such markers in the checker.
+  corner and end-of-line spacing between new and held wires. With the
+  held shapes as obstructions and the check's rounds (E4), the markers
+  between a routed net and another went from 114 to 43 to 18, at six
+  places after round 3.
 * ``make route-eco`` at this commit runs the region route with
   obstructions and the check in up to four rounds; it fails while
   markers remain, so no database with them goes on.
@@ -434,12 +452,14 @@ release. What stands:
   commit), ``signoff run --release`` at both levels and the review's
   findings 1, 3 and 4 in the release's figures were not run: the 1.0
   release run took 7 hours on this machine, more than this session had
-  left once the route was open.
+  left once the route was open. ``signoff run signoff/kvg_slice.toml
+  --record`` on R6 at this commit passed and wrote the same 17 figures
+  that ``runs/signoff.csv`` held, so the file did not change; the ECO'd
+  top has no row yet, since none of its runs has passed.
 
-The next steps: read which of the 43 markers sign-off's DRC deck
-confirms; route the region with held nets as regular nets that the
-router may not move, if the router allows it, so that all its rules
-apply to them; or keep the flow and let the check's rounds release
-the held nets beside each marker, with the spots beside nets that
-cannot be released left open to the router rather than blocked, which
-stalled round 2.
+The next steps: read round 4; for the end-of-line markers on M4, widen
+each held obstruction at its line ends by the rule's keep-out, or let
+the release rule take a net to a port whose pin lies in the region
+(``s_axil_wdata[4]``); then the post-route stages, sign-off and own
+checks of the closed route, and the release run of 1.1 from one commit,
+started at the beginning of a session.

@@ -53,8 +53,8 @@ commit 2491faf on the build of release 1.0) and the trials of E4:
 | Route of the changed nets (E3) | router: 0 violations after 4 passes (996 nets, 10 minutes); all other nets' wiring unchanged from 1.0 |
 | Sign-off of `cooma_kvg_eco` on E3 | **FAIL**: 28 checks pass (equiv, rtl, gatesim, frozen, slack at +9.7 / +0.6 ps, IR 1.75%, power 311.6 mW, LVS among them); routing (91 items) and DRC (M2.S.6 15, M3.S.6 50, M4.S.2 6) fail on corner and end-of-line spacing between new and held wires |
 | Own checks on the ECO'd top (E3) | all 17 pass; flat hold at FF +0.6 ps, core skew 86.0 ps at SS (1.0: 85.1) |
-| Route with held wires as obstructions and a full-database check (E4, trial) | router 0; the checker still finds 43 markers between routed and other nets; **open** |
-| Release run of 1.1 (`make signoff` in a fresh clone, `signoff run --release`, `--record`) | not run |
+| Route with held wires as obstructions and a full-database check (E4, rounds by hand) | router 0 in each closed round; markers between routed and other nets 114 (E3), 43 after round 1 (sign-off's routing check: 38), 18 at six places after round 3; **open** |
+| Release run of 1.1 (`make signoff` in a fresh clone, `signoff run --release`, `--record`) | not run; `--record` on the slice (R6) at this commit passed and left `runs/signoff.csv` unchanged (the same figures as R4); the top's rows are still T4's |
 
 The router, working on a region's copy in which every other net is a
 special wire, does not apply corner and end-of-line rules between its
