@@ -264,9 +264,14 @@ Pass   Time       Violations
 
 A join and a route by hand just before the make run, with the same
 files and thread count, gave the same join figures and the same four
-counts. Of the top's 30,220 routed nets,
-996 were routed again: the 339 that the change touches and 657 short
-nets over the new cells. A check of that hand route against T7's
+counts. One earlier route by hand released no net at all: its script
+had been edited while it ran, and OpenROAD reads a script in pieces as
+it goes (a three-line test script edited during its pause showed it),
+so it ran a mix of both versions. It was stopped and is not counted.
+
+Of the top's 30,220 routed nets, 996 were routed again: the 339 that
+the change touches and 657 short nets over the new cells. A check of
+the counted hand route against T7's
 ``final.odb`` (a script of the trial, not in the repository) found the
 placement legal, no antenna violation on the routed nets or the whole
 top, and the DEF text of all 29,224 other nets the same as in T7.
@@ -394,6 +399,9 @@ released, no spot blocked         10                pass
 E4 round 3, 20 nets released      0        18       end-of-line keep-out 12 and
                                                     spacing 4 on M4, corner
                                                     spacing 2, at 6 places
+E4 round 4, 22 nets released      0        17       end-of-line keep-out 9 and
+                                                    spacing 3 on M4, corner
+                                                    spacing 5, at 8 places
 ================================  =======  =======  ==============================
 
 In round 1, 4 of the 43 markers lie between two routed nets, which the
@@ -428,8 +436,16 @@ routed net and another, at six places: four end-of-line spots on M4
 (one against the port net ``s_axil_wdata[4]``, which the release rule
 keeps) and two corner spacings. 36 more lie on one routed net alone.
 The rounds were run by hand in the order that the route stage takes
-them, with its scripts; a fourth round was started with the 22 nets
-that round 3's markers name.
+them. Rounds 3 and 4 ran the scripts of commit d87c7c8; rounds 1 and 2
+ran earlier versions of them, with the same obstructions, at most 30
+passes and, in round 2's first try, blocked spots. Round 4 released the 22 nets that round 3's
+markers name; the router ended with 0 after six passes (4,146, 423,
+237, 23, 23, 0), and the checker found 17 markers at eight places, 14
+of them beside nets that the release rule keeps. Two places stay from
+round to round: an end-of-line spot on M4 between ``net4557`` and
+``net4563``, and one between the new net ``_00007_`` and the port net
+``s_axil_wdata[4]``. The rounds have levelled off: releasing the held
+nets beside the markers moves them rather than removing them.
 
 Open
 ====
@@ -443,8 +459,9 @@ release. What stands:
   full database's check: E3 fails sign-off's routing and DRC checks on
   corner and end-of-line spacing between new and held wires. With the
   held shapes as obstructions and the check's rounds (E4), the markers
-  between a routed net and another went from 114 to 43 to 18, at six
-  places after round 3.
+  between a routed net and another went from 114 to 43 after round 1,
+  and stayed near that level later: 18 after round 3 and 17 (eight
+  places) after round 4.
 * ``make route-eco`` at this commit runs the region route with
   obstructions and the check in up to four rounds; it fails while
   markers remain, so no database with them goes on.
@@ -457,9 +474,10 @@ release. What stands:
   that ``runs/signoff.csv`` held, so the file did not change; the ECO'd
   top has no row yet, since none of its runs has passed.
 
-The next steps: read round 4; for the end-of-line markers on M4, widen
-each held obstruction at its line ends by the rule's keep-out, or let
-the release rule take a net to a port whose pin lies in the region
-(``s_axil_wdata[4]``); then the post-route stages, sign-off and own
-checks of the closed route, and the release run of 1.1 from one commit,
-started at the beginning of a session.
+The next steps: make the router apply the end-of-line and corner rules
+to held wires itself, for example by widening each held obstruction at
+its line ends by the rule's keep-out, or by letting the release rule
+take a net to a port whose pin lies in the region (``s_axil_wdata[4]``);
+then the post-route stages, sign-off and own checks of the closed
+route, and the release run of 1.1 from one commit, started at the
+beginning of a session.

@@ -41,7 +41,7 @@ T7    cooma_kvg   routed     +3.1      0         +4.1 FF   0         0          
 E1    cooma_kvg   ECO route  not run   not run   not run   --        2          not run     eco-1.1.rst
 E2    cooma_kvg   ECO route  not run   not run   not run   --        23         not run     eco-1.1.rst
 E3    cooma_kvg   routed     +9.7      0         +0.6 FF   --        91 / 71    87,263      eco-1.1.rst
-E4    cooma_kvg   ECO route  not run   not run   not run   --        0 / 18     not run     eco-1.1.rst
+E4    cooma_kvg   ECO route  not run   not run   not run   --        0 / 17     not run     eco-1.1.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -67,9 +67,9 @@ commit 2491faf on the same database, through every stage and sign-off;
 its slack and hold are the sign-off's, and its DRC column gives the
 items of sign-off's routing check and the markers of its DRC deck. E4
 is the route with held wires as obstructions and the full database's
-check, in rounds by hand; its DRC column gives round 3's router count
+check, in rounds by hand; its DRC column gives round 4's router count
 and the markers between a routed and another net in the router's
-checker on the full database (43 after round 1).
+checker on the full database (43 after round 1, 18 after round 3).
 P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6

@@ -43,7 +43,8 @@ placed in free sites clear of every wire that stays, clocked on existing
 leaves of the core tree and stitched into core chain 17, and only the
 changed nets and the short nets over the new cells are routed, in a
 region. `runs/eco-1.1.rst` records it. What stands, from run E3 (flow of
-commit 2491faf on the build of release 1.0) and the trials of E4:
+commit 2491faf on the build of release 1.0) and the route rounds of E4
+(by hand, rounds 3 and 4 with the scripts of commit d87c7c8):
 
 | Item of 1.1 | State |
 |---|---|
@@ -53,7 +54,7 @@ commit 2491faf on the build of release 1.0) and the trials of E4:
 | Route of the changed nets (E3) | router: 0 violations after 4 passes (996 nets, 10 minutes); all other nets' wiring unchanged from 1.0 |
 | Sign-off of `cooma_kvg_eco` on E3 | **FAIL**: 28 checks pass (equiv, rtl, gatesim, frozen, slack at +9.7 / +0.6 ps, IR 1.75%, power 311.6 mW, LVS among them); routing (91 items) and DRC (M2.S.6 15, M3.S.6 50, M4.S.2 6) fail on corner and end-of-line spacing between new and held wires |
 | Own checks on the ECO'd top (E3) | all 17 pass; flat hold at FF +0.6 ps, core skew 86.0 ps at SS (1.0: 85.1) |
-| Route with held wires as obstructions and a full-database check (E4, rounds by hand) | router 0 in each closed round; markers between routed and other nets 114 (E3), 43 after round 1 (sign-off's routing check: 38), 18 at six places after round 3; **open** |
+| Route with held wires as obstructions and a full-database check (E4, rounds by hand) | router 0 in each closed round; markers between routed and other nets 114 (E3), 43 after round 1 (sign-off's routing check: 38; DRC: M4.S.2 10 alone), then 18 and 17 after rounds 3 and 4, mostly beside nets that stay held; **open** |
 | Release run of 1.1 (`make signoff` in a fresh clone, `signoff run --release`, `--record`) | not run; `--record` on the slice (R6) at this commit passed and left `runs/signoff.csv` unchanged (the same figures as R4); the top's rows are still T4's |
 
 The router, working on a region's copy in which every other net is a
