@@ -19,9 +19,14 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM views are typical only, so their arcs take 10% either way
+# and their setup and hold checks 10% more. A check takes the late
+# factor for setup and the early one for hold, and the views' checks
+# are all positive, so both factors are 1.10.
 foreach macro $typical_macros {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_check 1.10 [get_lib_cells */$macro]
 }
 
 # ------------------------------------------------------------------
