@@ -41,8 +41,9 @@ which the clock table of the hand-off gives.
 Reset behaviour
 ---------------
 
-Each reset clears its own domain alone. The effects below hold while
-the reset is low and after its release.
+Each reset clears its own domain alone. The effects below start at the
+edges given and hold until the release, and what is cleared stays
+cleared after it.
 
 =====================  ==================================================================
 Reset                  Effect
@@ -51,12 +52,17 @@ Reset                  Effect
                        abandoned, the staging rings, prefetch queue, page-number cache,
                        status, error capture and counters are cleared. Reads outstanding
                        on the AXI4 port are dropped, because the fabric is reset with the
-                       block. ``m_axi_arvalid``, ``m_axi_rready``, ``tile_req_ready`` and
-                       every ``opN_valid`` are low. The descriptor registers keep their
-                       values. STATUS.CORE_RESET reads 1, and a write of CONTROL.START
-                       is answered with SLVERR and has no effect.
-``s_axil_aresetn``     Clears the registers of the AXI4-Lite slave to their reset values
-                       and holds its ready and valid outputs low. A running job continues
+                       block. From the first ``clk`` edge at which ``rst_n`` is low,
+                       ``m_axi_arvalid``, ``m_axi_rready`` and ``tile_req_ready`` are
+                       low. Every ``opN_valid`` is low from the second edge after it,
+                       and CORE_RESET and the refusal of START take effect from the
+                       third: STATUS.CORE_RESET reads 1, and a write of CONTROL.START
+                       is answered with SLVERR and has no effect. A START accepted
+                       before then is abandoned like a running job. The descriptor
+                       registers keep their values.
+``s_axil_aresetn``     Clears the registers of the AXI4-Lite slave to their reset values.
+                       Its ready and valid outputs are low from the first ``ctl_clk``
+                       edge at which ``s_axil_aresetn`` is low. A running job continues
                        on the core domain's copy of its descriptor, and its status, error
                        capture and counters stay readable after the release. No job is
                        started by the reset or by its release.
@@ -78,11 +84,13 @@ Reset                Minimum length                  Reason
                                                      toggles.
 ===================  ==============================  ==========================================
 
-After ``rst_n`` rises, ``tile_req_ready`` and ``m_axi_rready`` rise
-within 4 cycles and STATUS.CORE_RESET falls within 8 cycles. After
-``s_axil_aresetn`` rises, the AXI4-Lite slave accepts a transfer within
-2 cycles of ``ctl_clk``. A transfer presented in the first cycle after a
-release waits for the ready and is then served normally.
+With E0 the first ``clk`` edge that samples ``rst_n`` high,
+``tile_req_ready`` and ``m_axi_rready`` are high from edge E0 + 2 and
+STATUS.CORE_RESET reads 0 from edge E0 + 3. With E0 the first
+``ctl_clk`` edge that samples ``s_axil_aresetn`` high, the AXI4-Lite
+slave raises its ready at edge E0 + 1 for a transfer that is already
+waiting and accepts it at edge E0 + 2. A transfer presented in the first
+cycle after a release waits for the ready and is then served normally.
 
 AXI4 read port
 ==============
@@ -111,9 +119,10 @@ The fabric may return beats in any order. It must return exactly one
 beat for each read and none for an ID that has no read outstanding. A
 beat with an error response is written like any other, so its page
 completes, and it is counted in ERROR_COUNT; the first such address
-since the last start is kept in ERROR_ADDR. ``m_axi_arvalid`` stays high
-with a stable address and ID until ``m_axi_arready`` is seen, as AXI4
-requires.
+since the last start is kept in ERROR_ADDR. A block-table line with an
+error response still gives the job its page numbers. ``m_axi_arvalid``
+stays high with a stable address and ID until ``m_axi_arready`` is seen,
+as AXI4 requires.
 
 Data formats
 ============
@@ -194,15 +203,16 @@ starts. A request of kind k for index i is handled as follows.
 
 The block takes one request into a holding register and keeps
 ``tile_req_ready`` low from the cycle after the transfer until that
-request has been dealt with. Outside reset it falls for no other
-reason.
+request has been dealt with. A request, refused or not, waits with
+``tile_req_ready`` low until every slice has room for a tile of its
+kind. Outside reset ``tile_req_ready`` falls for no other reason.
 
 1. No job is running (idle, or every tile of both kinds served): the
    request is held until a job starts.
 2. i = n(k), i < T, and the lead rule holds: the request is held until
    the tile's page of that kind is resident in all four slices, the
    tile is then sent, and n(k) advances by one.
-3. Otherwise: the request is answered at once with a zero tile (16 rows
+3. Otherwise: the request is answered with a zero tile (16 rows
    of positive zero) marked with ``opN_error`` on every bus. Its lane 0
    follows the request with the latency of a tile of its kind, 7 cycles
    for a value tile and 23 for a key tile, which passes the transpose
@@ -223,8 +233,9 @@ Operand buses
 Each slice q drives one operand bus ``opq_*`` on ``clk`` with a valid
 and ready handshake. A transfer happens in a cycle in which
 ``opq_valid`` and ``opq_ready`` are both high. While valid is high
-without ready, every output of the bus holds. The four buses are
-independent, and backpressure on one leaves the others running.
+without ready, every output of the bus holds. Each slice queues 4 tiles
+of each kind behind the one on its bus. While one slice's queue of a
+kind is full, no tile of that kind is sent to any bus.
 
 ======================  =====  ==========================================================
 Port                    Dir    Function
@@ -282,10 +293,11 @@ the transpose array, and ``opq_kind`` tells the tiles apart.
 Latency
 -------
 
-The latencies below hold on an idle bus with ``opq_ready`` high, for a
-tile whose page is resident. They are counted from the cycle in which
-the request is first presented to the cycle in which lane 0 of row 0 is
-on the pins.
+The latencies below hold for a request presented while
+``tile_req_ready`` is high, with every bus idle and its ``opq_ready``
+high, for a tile whose page is resident. They are counted from the
+cycle in which the request is first presented to the cycle in which
+lane 0 of row 0 is on the pins.
 
 ==================================  ========  ================================
 Path                                Cycles    Limit of the specification
@@ -300,9 +312,8 @@ ahead of time, in the first cycle after that page's scale line is
 written in which the bank pair holding it is free, and a staging write
 of that scale line loads it directly. A tile whose scale is held that
 way takes 7 cycles (value) or 23 (key). The first tile of a page whose
-scale has not been read ahead, as the first page after ``rst_n`` or a
-page reached while a run of tiles left its pair no free cycle, reads the
-scale first and takes one cycle more.
+scale has not been read ahead reads the scale first and takes one cycle
+more.
 
 The staging write is inside the block. It is seen at the pins through a
 request that waits for its page: lane 0 of a value tile whose request is
@@ -310,8 +321,7 @@ waiting when the last line of its page arrives is on the pins exactly
 4 cycles after that line's bank write, so 9 cycles after that line's R
 transfer, and 25 cycles for a key tile, which adds the fill. This holds
 whichever line of the page comes last, its scale line included; a tile
-that must read its own scale for the reasons above comes one cycle
-later.
+that reads its own scale comes one cycle later.
 
 Throughput
 ----------
@@ -357,7 +367,9 @@ a read-only or unmapped offset, and a read of an unmapped offset, is
 answered with SLVERR; the write has no effect and the read returns 0.
 Byte strobes apply to the read-write registers. When a read and a write
 of one register complete in the same cycle, the read returns the value
-from before the write.
+from before the write. A read accepted at a later ``ctl_clk`` edge than
+a write sees the write's effect, so a read after a START sees the new
+job's status and counters.
 
 Register map
 ------------
@@ -373,7 +385,10 @@ Offset   Register                Type   Fields
 0x000    ID                      RO     0x4B564701
 0x004    CONTROL                 WO     bit 0 START, bit 1 FLUSH (write 1; reads 0)
 0x008    STATUS                  RO     bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
-                                        bit 3 READ_ERROR, bit 4 TILE_ERROR
+                                        bit 3 READ_ERROR, the valid bit of the error
+                                        capture (ERROR_ADDR_HI bit 31),
+                                        bit 4 TILE_ERROR, the valid bit of the tile-error
+                                        capture (TILE_ERROR_FIRST bit 31)
 0x00C    TOKENS                  RW     bits 16:0, tokens in the job, 1 to 65,536
 0x010    BT_BASE_LO              RW     bits 31:6, block table address bits 31:6
 0x014    BT_BASE_HI              RW     bits 7:0, block table address bits 39:32
@@ -395,6 +410,8 @@ Offset   Register                Type   Fields
 =======  ======================  =====  =======================================================
 
 Reset values are 0 for every field. TOKENS of 65,536 is written as 0x10000.
+QUEUE_EMPTY_COUNT is in release 1.1 only. In release 1.0 offset 0x044
+is unmapped, so a read of it is answered with SLVERR and returns 0.
 
 Start and status
 ----------------
@@ -410,7 +427,8 @@ above 65,536, or PAGE_STRIDE is below 4,224 bytes.
 
 FLUSH empties the page-number cache. It is answered with SLVERR and
 ignored while BUSY is set. A write with both bits set flushes first and
-then starts.
+then starts. If either part would be refused, the whole write is
+refused and nothing is flushed.
 
 Queue-empty count
 -----------------
@@ -488,7 +506,8 @@ Page-number cache
 Block-table entries are cached between jobs. A cached entry is used
 only if an earlier job read it from a line without an error response and
 the entry was at or below that job's last page. The line that holds the
-job's last page is always read again. Software that changes an entry
+job's last page is always read again. Within a job each block-table
+line is read at most once. Software that changes an entry
 that an earlier job used must write FLUSH before the next start. Which
 cached line a fill replaces is free, so a later job may read a line
 again that an earlier one left in the cache.

@@ -170,10 +170,11 @@ its flag is set. When a page's first tile starts and no scale register
 holds that page's position, the tile reads its own scale first, whatever
 the flag says. The read costs one cycle, so such a value tile reaches the
 pins at 8 cycles and such a key tile at 24. The next-page register
-serves the position after the last one started, and a staging write of
-that position's scale line loads it directly, so a page whose scale line
-arrives last still needs no read of its own. This covers a page whose scale line arrives last and a
-run of tiles of one kind that leaves no free cycle on the pair.
+serves the position after the last one started (position 0 after
+``rst_n``), and a staging write of that position's scale line loads it
+directly, so a page whose scale line arrives last still needs no read of
+its own. This covers a page whose scale line arrives last and a run of
+tiles of one kind that leaves no free cycle on the pair.
 
 With no drain of its kind, a staging write avoids the pair that the
 scale read wants and otherwise goes by slot parity, so that later drains
@@ -779,3 +780,33 @@ sites beside the logic that it reads, clocked from existing leaves of the
 core tree and stitched into core chain 17, and only its nets are routed.
 Sign-off proves the joined netlist against the 1.1 RTL and compares the
 layout with the 1.0 top that it started from.
+
+The ports of ``kvg_eco_queue_count`` are joined as below. Each input is
+driven by the QN pin of a register of the 1.0 netlist, so it carries the
+inverse of that register's value, and ``control_reset`` is the inverse
+of ``kvg_csr``'s registered ``s_axil_aresetn``. The two outputs take
+over the D pins of ``kvg_csr``'s read-data and read-response registers,
+and ``rdata_next`` and ``rresp_next`` are the nets that drove those pins
+in 1.0.
+
+=========================  ================================================  ======================================
+Port                       1.0 netlist pin                                   RTL register
+=========================  ================================================  ======================================
+``bridge_rst_n_qn``        ``bridge_rst_n_reg/QN``                           ``kvg_reset_tree.bridge_q``
+``core_reset_qn``          ``core_reset_reg/QN``                             ``kvg_ctl_bridge.core_reset_q``
+``start_seen_qn``          ``u_ctl_bridge.start_seen_q_reg/QN``              ``kvg_ctl_bridge.start_seen_q``
+``busy_qn``                ``busy_reg/QN``                                   ``kvg_ctl_bridge.busy_q``
+``walker_idle_qn``         ``u_walker.state_q[0]_reg/QN``                    ``kvg_walker.state_q``, one-hot IDLE bit
+``page_active_qn``         ``u_read_issue.page_active_q_reg/QN``             ``kvg_read_issue.page_active_q``
+``next_valid_qn``          ``u_read_issue.next_valid_q_reg/QN``              ``kvg_read_issue.next_valid_q``
+``key_pending_qn[4:0]``    ``u_prefetch_queue.key_pending_q[4:0]_reg/QN``    ``kvg_prefetch_queue.key_pending_q``
+``value_pending_qn[4:0]``  ``u_prefetch_queue.value_pending_q[4:0]_reg/QN``  ``kvg_prefetch_queue.value_pending_q``
+``start_toggle_qn``        ``start_toggle_reg/QN``                           ``kvg_csr.start_toggle_q``
+``control_reset``          ``u_csr.aresetn_q_reg/QN``                        ``kvg_csr.aresetn_q``
+``read_fire_qn``           ``u_csr.read_fire_reg/QN``                        ``kvg_csr.read_ready_q``
+``read_word_qn[9:0]``      ``u_csr.read_word[9:0]_reg/QN``                   ``kvg_csr.read_word``
+``rdata_next[31:0]``       net into ``s_axil_rdata[31:0]_reg/D``             ``kvg_csr.rdata_q``, 1.0 input
+``rresp_next``             net into ``s_axil_rresp[1]_reg/D``                ``kvg_csr.rresp_q[1]``, 1.0 input
+``rdata_next_eco[31:0]``   ``s_axil_rdata[31:0]_reg/D``                      ``kvg_csr.rdata_q``, new input
+``rresp_next_eco``         ``s_axil_rresp[1]_reg/D``                         ``kvg_csr.rresp_q[1]``, new input
+=========================  ================================================  ======================================
