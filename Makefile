@@ -444,3 +444,18 @@ budgets:
 
 pin-order:
 	DB=$(TOP)/placed.odb OUT=doc/pin_order.rst RUN="$(TOP_RUN)" $(OPENROAD) checks/pin_order.tcl
+
+# Worst paths into and out of the SRAMs for the run records, at each
+# level, mode and corner, with the SRAMs' check derate (1) and without
+# it (0)
+SRAM_RUNS := $(foreach level,slice top flat,$(foreach run,$(FLAT_RUNS),$(foreach derate,0 1,$(level)-$(run)-$(derate))))
+
+.PHONY: sram-paths
+sram-paths: $(addprefix sram-paths-,$(SRAM_RUNS))
+
+sram-paths-%:
+	@mkdir -p $(CHECKS)/sram_paths
+	LEVEL=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
+	  CHECK_DERATE=$(word 4,$(subst -, ,$*)) SLICE_DIR=$(SLICE) TOP_DIR=$(TOP) REPORT_DIR=$(CHECKS)/sram_paths \
+	  sta -no_init -no_splash -threads 4 -exit flow/lib/sram_paths.tcl > $(CHECKS)/sram_paths/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS)/sram_paths/$*.log; exit 1; }

@@ -129,8 +129,10 @@ top T6, whose views are rebuilt by the same targets from the committed
 files.
 
 Some views are estimates. The kit gives the two SRAM macros a typical
-timing view only, so every path through an SRAM in the slow and fast
-views of both levels is timed at typical delay. The top's netlist, SPEF
+timing view only, which every corner reads, so every path through an
+SRAM in the slow and fast views of both levels is an estimate on that
+view with a 10% derate: the macros' delays take 0.90 early and 1.10
+late, and their setup and hold checks 1.10. The top's netlist, SPEF
 and Liberty views treat each slice as a block and take its timing from
 the slice's own Liberty views, so the top's views hold the slices only
 as abstracts; flat timing reads both levels' netlists and SPEF

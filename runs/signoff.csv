@@ -21,15 +21,15 @@ kvg_slice,bench_key_tile_latency,23
 kvg_slice,bench_line_rate_pct,100
 kvg_slice,bench_stage_write_latency,5
 kvg_slice,bench_value_tile_latency,7
-kvg_slice,cell_area_um2,4887.67
+kvg_slice,cell_area_um2,4890.53
 kvg_slice,core_area_um2,19712.2
 kvg_slice,die_area_um2,20169.7
 kvg_slice,excepted_endpoints,0
 kvg_slice,exceptions,2
-kvg_slice,hold_slack_ns,0.005478
+kvg_slice,hold_slack_ns,0.002907
 kvg_slice,period_ns,0.943
-kvg_slice,power_mw,65.814
-kvg_slice,setup_slack_ns,0.017594
+kvg_slice,power_mw,65.6714
+kvg_slice,setup_slack_ns,0.015667
 kvg_slice,synth_cells,27297
 kvg_slice,timed_endpoints,29096
-kvg_slice,wire_length_um,211977
+kvg_slice,wire_length_um,217119
