@@ -42,24 +42,26 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_stage  60.0
 
 # The top's own registers and SRAMs are padded into a window below the
-# slices' registers, counted at each slice port with the slice's mean
-# register arrival from its clock port
+# slices' sinks, counted at each slice port with the middle of the
+# slice's sink arrivals from its clock port
 set clock_balance_window 25
 set clock_balance_buffer BUFx8_ASAP7_75t_SL
 set clock_balance_step   15
 
-# Mean clock arrival at the slice's registers from its clock port, read
-# from the routed slice's own clock report at the slow corner
+# The slice's sinks (registers and SRAM clock pins) arrive with a late
+# tail, about 20 ps from their mean to the middle of their range. Core
+# skew is the range over both levels, so the top is balanced to that
+# middle, read from the routed slice's own clock report at SS.
 set block_clock_pin clk
 set report [open $slice_dir/reports/views_clock_slow.rpt]
 foreach line [split [read $report] \n] {
-  if {[lindex $line 0] eq "register"} {
-    set block_insertion [lindex $line 3]
+  if {[lindex $line 0] eq "sinks"} {
+    set block_insertion [expr {([lindex $line 2] + [lindex $line 3]) / 2.0}]
   }
 }
 close $report
 if {![info exists block_insertion]} {
-  error "layout: no register line in $slice_dir/reports/views_clock_slow.rpt"
+  error "layout: no sinks line in $slice_dir/reports/views_clock_slow.rpt"
 }
 set clock_padding   BUFx4_ASAP7_75t_SL
 

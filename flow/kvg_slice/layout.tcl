@@ -28,6 +28,7 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 # Leaf clusters stay narrower than an SRAM pair, 43 um from one pin
 # channel to the next
 set clock_cluster_diameter 20
+set clock_leaf_reach       15
 set move_clock_gates       1
 
 # After the tree is built, branches that arrive early are padded until
@@ -36,6 +37,7 @@ set move_clock_gates       1
 set clock_balance_window 25
 set clock_balance_buffer BUFx8_ASAP7_75t_SL
 set clock_balance_step   15
+set clock_balance_routed 1
 
 # Transition limit at the clock pins, read at the typical corner
 set clock_slew_limit 60

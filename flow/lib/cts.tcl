@@ -247,6 +247,69 @@ foreach root $clock_roots {
 puts "cts: $moved registers moved from upper tree nets to leaves"
 
 # ------------------------------------------------------------------
+#  Leaves onto the nearest branch
+# ------------------------------------------------------------------
+
+# The tree builder can hang a leaf on a branch buffer across the SRAM
+# block, where only M5 and M6 are free and the routed net runs twice its
+# estimate, about 45 ps late. A leaf buffer moves to the branch net of
+# its domain and level whose driver is nearest, when that is at least
+# the reach below nearer than its own.
+proc driver_location {net} {
+  lassign [[[driver_iterm $net] getInst] getLocation] x y
+  list $x $y
+}
+
+set reparented 0
+if {[info exists clock_leaf_reach]} {
+  set reach [expr {round($clock_leaf_reach * $units)}]
+  foreach root $clock_roots {
+    set tree [clock_tree $root]
+
+    # Branch nets that drive leaves, with their domain and depth
+    set branches {}
+    dict for {name node} $tree {
+      if {[llength [dict get $node children]] || [dict get $node parent] eq ""} continue
+      set branch [[dict get $node parent] getName]
+      set depth 0
+      for {set up $branch} {$up ne ""} {incr depth} {
+        set above [dict get $tree $up parent]
+        set up [expr {$above eq "" ? "" : [$above getName]}]
+      }
+      dict set branches $branch [list [dict get $tree $branch domain] $depth]
+    }
+
+    dict for {name node} $tree {
+      if {[llength [dict get $node children]] || [dict get $node parent] eq ""} continue
+      set parent [[dict get $node parent] getName]
+      set leaf_buffer [[driver_iterm [dict get $node net]] getInst]
+      set input [$leaf_buffer findITerm A]
+      if {$input eq "NULL"} continue
+      lassign [$leaf_buffer getLocation] x y
+      lassign [driver_location [$block findNet $parent]] parent_x parent_y
+      set current [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+      set best ""
+      dict for {branch kind} $branches {
+        if {$kind ne [dict get $branches $parent] || $branch eq $parent} continue
+        lassign [driver_location [$block findNet $branch]] branch_x branch_y
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $branch $distance]
+        }
+      }
+      if {$best eq "" || [lindex $best 1] > $current - $reach} continue
+      $input disconnect
+      $input connect [$block findNet [lindex $best 0]]
+      incr reparented
+      puts [format "cts: leaf %s from %s (%.1f um) to %s (%.1f um)" [$leaf_buffer getName] \
+        $parent [expr {double($current) / $units}] [lindex $best 0] \
+        [expr {double([lindex $best 1]) / $units}]]
+    }
+  }
+}
+puts "cts: $reparented leaves moved to a nearer branch"
+
+# ------------------------------------------------------------------
 #  SRAM clock pins onto the register tree
 # ------------------------------------------------------------------
 
@@ -402,9 +465,13 @@ if {[llength $block_pins]} {
 # ------------------------------------------------------------------
 
 # Arrival at a sink, counting a hardened block's clock port with the
-# mean insertion delay of the block's registers
+# block's own insertion delay, and a sink with its offset on a global
+# route where one was measured
 proc sink_arrival {iterm} {
   set arrival [clock_arrival [iterm_name $iterm]]
+  if {[dict exists $::route_offsets [iterm_name $iterm]]} {
+    set arrival [expr {$arrival + [dict get $::route_offsets [iterm_name $iterm]]}]
+  }
   if {[info exists ::block_insertion] && [[$iterm getMTerm] getName] eq $::block_clock_pin
       && ![dict exists $::sram_clock_pins [[[$iterm getInst] getMaster] getName]]} {
     set arrival [expr {$arrival + $::block_insertion}]
@@ -487,10 +554,50 @@ proc pad_branches {tree spans name target window} {
   return $added
 }
 
+# Above the SRAMs only M5 and M6 are free, and a clock net there can
+# run much longer than its placement estimate. A design can have each
+# sink's arrival on a global route compared with its estimate once, and
+# the difference is added to the estimate while the branches are padded.
+set route_offsets {}
+proc sink_arrivals {roots} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach root $roots {
+    dict for {name node} [clock_tree $root] {
+      foreach iterm [dict get $node sinks] {
+        dict set arrivals [iterm_name $iterm] [clock_arrival [iterm_name $iterm]]
+      }
+    }
+  }
+  return $arrivals
+}
+
 # The clock input buffers have taken the port nets' loads, so the roots
 # are found again
 if {[info exists clock_balance_window]} {
   set_propagated_clock [all_clocks]
+  set roots {}
+  foreach port $clock_ports {
+    lappend roots [[$block findBTerm $port] getNet]
+  }
+  if {[info exists clock_balance_routed] && $clock_balance_routed} {
+    detailed_placement
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    set routed [sink_arrivals $roots]
+    estimate_parasitics -placement
+    set placed [sink_arrivals $roots]
+    dict for {pin arrival} $routed {
+      dict set route_offsets $pin [expr {$arrival - [dict get $placed $pin]}]
+    }
+    set offsets [lsort -real [dict values $route_offsets]]
+    puts [format "cts: routed minus estimated arrival %.1f to %.1f ps over %d sinks" \
+      [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
+  }
   foreach port $clock_ports {
     set root [[$block findBTerm $port] getNet]
     for {set pass 1} {$pass <= 10} {incr pass} {
