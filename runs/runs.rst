@@ -42,6 +42,8 @@ E1    cooma_kvg   ECO route  not run   not run   not run   --        2          
 E2    cooma_kvg   ECO route  not run   not run   not run   --        23         not run     eco-1.1.rst
 E3    cooma_kvg   routed     +9.7      0         +0.6 FF   --        91 / 71    87,263      eco-1.1.rst
 E4    cooma_kvg   ECO route  not run   not run   not run   --        0 / 17     not run     eco-1.1.rst
+R7    kvg_slice   routed     +15.7     0         +2.9 FF   0         0          10,619      sram-check-derate.rst
+T8    cooma_kvg   routed     +9.7      0         +6.7 TT   0         0          87,216      sram-check-derate.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -74,3 +76,6 @@ P1 and P2 ran on the RTL as it stood before the first commit of the
 RTL; P3 ran on commit 9dea257, with ``make BUILD=build/rel
 place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
 minutes 42 seconds on four threads.
+R7 and T8 are one ``make signoff`` in a fresh clone of commit 38cd337
+on 12 threads, the first with the SRAMs' setup and hold checks derated;
+T8's hold column is its worst corner, TT (+7.1 ps at FF).

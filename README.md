@@ -20,31 +20,55 @@ the centre region, drawn by `flow/lib/eco_picture.py`.
 
 ## Status
 
-Version 1.0, released from commit 948455d, is the signed-off release.
-Its figures come from one `make signoff` in a fresh clone, whose record
-is `runs/release-1.0.rst` (slice run R6, top run T7). Both levels gave
-SIGNOFF PASS in that run, every one of the project's own checks passed
-(layout targets, scan shift through all 20 chains, the four-state check
-on the RTL and the netlists, flat timing in both modes at both corners,
-the clock table at both corners and the slice against its port
-budgets), and `signoff run --release` gave SIGNOFF PASS at both levels
-on the same build. `make signoff` now builds release 1.1 instead; 1.0
-is built from its commit.
+The block is **not signed off**. Its RTL is that of release 1.0, frozen
+at commit 9dea257. Release 1.0 (commit 948455d, slice run R6, top run
+T7, `runs/release-1.0.rst`) was signed off while the constraints
+derated only the SRAMs' delays, so the SRAMs' setup and hold checks kept
+their typical values at SS and FF. The constraints now derate those
+checks by 10% as well (`runs/sram-check-derate.rst`), and both levels
+were built again with them.
+
+The figures below come from one `make signoff` in a fresh clone of
+commit 38cd337 (slice run R7, top run T8, 12 threads). Every timing item
+of sign-off passed at both levels, in both modes at SS, TT and FF, and
+so did flat timing, the scan shift through all 20 chains, the
+four-state check, the layout targets and the slice against its port
+budgets. Three items failed:
+
+| Item | Result | State |
+|---|---|---|
+| slice sign-off, record | wire length 217,119 um, 2.4% above the recorded R4 | rows renewed by `signoff run --record` on R7 (commit 6455931) |
+| top sign-off, levels | follows the slice's verdict | passes once the slice does |
+| clock table (own check), core skew | 123.8 ps at SS and 116.5 ps at FF, limit 100 ps | **open** |
+
+The skew comes from the slice's clock tree: one third-level branch
+served a leaf and two SRAM clock buffers across the SRAM block, where
+only M5 and M6 are free, and routed 45 ps later than its placement
+estimate, so the slice's sinks spread over 95.4 ps. The flow of commit
+e995abe moves such leaves to the nearer branch, pads the branches on
+arrivals measured once on a global route, and balances the top to the
+middle of the slice's sink range instead of its mean. On R7's placement
+the slice's sinks then spread over 66.8 ps at global route, against
+93.4 ps. That flow has not yet been run to sign-off.
+
+`signoff/pending` lists the skew. The ECO of release 1.1 below is
+outside `make signoff` and CI.
 
 Version 1.1 is **open**. It adds the read-only register
 QUEUE_EMPTY_COUNT at offset 0x044, which counts the cycles of a job in
 which the read issuer had no page because the prefetch queue was empty
 while the walker still had pages to queue, so that a fabric slower than
-the assumed 200 cycles shows itself. It is the only RTL change since the
-freeze at 9dea257, made as an ECO on the routed 1.0 top: the RTL and
-bench changes are patches in `eco/`, the new logic (260 cells) is
-synthesized alone, joined to the released netlist at register pins,
-placed in free sites clear of every wire that stays, clocked on existing
-leaves of the core tree and stitched into core chain 17, and only the
-changed nets and the short nets over the new cells are routed, in a
-region. `runs/eco-1.1.rst` records it. What stands, from run E3 (flow of
-commit 2491faf on the build of release 1.0) and the route rounds of E4
-(by hand, rounds 3 and 4 with the scripts of commit d87c7c8):
+the assumed 200 cycles shows itself. It is made as an ECO on the routed
+1.0 top: the RTL and bench changes are patches in `eco/`, the new logic
+(260 cells) is synthesized alone, joined to the released netlist at
+register pins, placed in free sites clear of every wire that stays,
+clocked on existing leaves of the core tree and stitched into core chain
+17, and only the changed nets and the short nets over the new cells are
+routed, in a region. Its stages are in `eco/queue_empty_count.mk`
+and they last ran at commit 76096c7, on the build of release 1.0.
+`runs/eco-1.1.rst` records it. What stands, from run E3 (flow of commit
+2491faf) and the route rounds of E4 (by hand, rounds 3 and 4 with the
+scripts of commit d87c7c8):
 
 | Item of 1.1 | State |
 |---|---|
@@ -55,12 +79,10 @@ commit 2491faf on the build of release 1.0) and the route rounds of E4
 | Sign-off of `cooma_kvg_eco` on E3 | **FAIL**: 28 checks pass (equiv, rtl, gatesim, frozen, slack at +9.7 / +0.6 ps, IR 1.75%, power 311.6 mW, LVS among them); routing (91 items) and DRC (M2.S.6 15, M3.S.6 50, M4.S.2 6) fail on corner and end-of-line spacing between new and held wires |
 | Own checks on the ECO'd top (E3) | all 17 pass; flat hold at FF +0.6 ps, core skew 86.0 ps at SS (1.0: 85.1) |
 | Route with held wires as obstructions and a full-database check (E4, rounds by hand) | router 0 in each closed round; markers between routed and other nets 114 (E3), 43 after round 1 (sign-off's routing check: 38; DRC: M4.S.2 10 alone), then 18 and 17 after rounds 3 and 4, mostly beside nets that stay held; **open** |
-| Release run of 1.1 (`make signoff` in a fresh clone, `signoff run --release`, `--record`) | not run; `--record` on the slice (R6) at this commit passed and left `runs/signoff.csv` unchanged (the same figures as R4); the top's rows are still T4's |
 
 The router, working on a region's copy in which every other net is a
 special wire, does not apply corner and end-of-line rules between its
-wires and those; that is the open item. `signoff/pending` is empty,
-since no sign-off of 1.1 has passed or been released yet. Writing the
+wires and those; that is the open item. Writing the
 count's checks showed that the specification's section on sizes
 overstated what a 16-entry queue hides (792 cycles); the walker's
 serial refill hides 582, which the bench's `slow_table` run confirms and
@@ -68,10 +90,11 @@ the specification now derives.
 
 ## Targets and results
 
-The table gives each target of the specification against its measured
-figure in release 1.0. R6 and T7 are its slice and top, on the RTL of
-9dea257; R6 repeats R5 exactly, and T7 differs from T5 from the top's
-placement on (``runs/release-1.0.rst``).
+The table gives each target of the specification against its figure in
+slice run R7 and top run T8 (commit 38cd337). Rows marked *estimate*
+can have SRAM paths among their worst paths, and the kit gives the SRAMs
+a typical timing view only, which every corner reads with a 10% derate
+on the SRAMs' delays and checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,36 +103,37 @@ placement on (``runs/release-1.0.rst``).
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 in the latency test, 24 at most over all tests | bench |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R6, T7, sign-off |
-| Mutants caught, all modules / control | at least 85% / 70% | slice 90% / 100%, top 100% / 90% | R6, T7, sign-off |
-| Slice cells | about 24,000 | 27,297 at synthesis | R6 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T7 |
-| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R6 |
-| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T7 |
-| Slice utilization | 54% | 53.86% routed | R6, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest (north channel) | T7, `checks/layout_targets.tcl` |
-| Setup at SS, slice alone | slack at least 0 | +17.6 ps | R6, sign-off |
-| Hold at SS and FF, slice alone | slack at least 0 | +5.5 ps at FF | R6, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | +3.1 ps | T7, sign-off |
-| Hold at SS and FF, top with slice views | slack at least 0 | +4.1 ps at FF | T7, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | +3.1 ps / +4,839.0 ps | T7 with R6, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | +14.9 ps / +14.9 ps | T7 with R6 |
-| Flat hold at FF, func / shift | slack at least 0 | +5.2 ps / +5.2 ps | T7 with R6 |
-| Worst cross-boundary hold | slack at least 0 | +31.8 ps top to slice, +33.6 ps slice to top (FF) | T7 with R6, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 534.3 / 395.8 ps at SS | T7 with R6 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 85.1 ps at SS, 84.4 ps at FF | T7 with R6 |
-| Slice port-register skew | at most 47.15 ps | 26.5 ps at SS | R6, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 43.4 ps slice, 21.1 ps top | R6, T7, sign-off |
-| Data slew at SS | at most 320 ps | met at both levels (top 273.8 ps worst) | R6, T7, sign-off |
-| Hold buffers | under 10% of cell area | slice 2.74%, top 6.72% | R6, T7, `checks/layout_targets.tcl` |
-| Vt mix, SLVT share | at most 25% | slice 11.40%, top 7.81% | R6, T7 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.24% slice, 1.75% top | R6, T7, sign-off with the bumps |
-| Power at TT, workload | none | 65.8 mW a slice, 311.5 mW in all | R6, T7, sign-off |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R7, T8, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | slice 93% / 100%, top 100% / 90% | R7, T8, sign-off |
+| Slice cells | about 24,000 | 27,297 at synthesis | R7 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T8 |
+| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R7 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T8 |
+| Slice utilization | 54% | 53.87% routed | R7, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T8, `checks/layout_targets.tcl` |
+| Setup at SS, slice alone | slack at least 0 | +15.7 ps, *estimate* | R7, sign-off |
+| Hold at SS and FF, slice alone | slack at least 0 | +2.9 ps at FF, *estimate* | R7, sign-off |
+| Setup at SS, top with slice views | slack at least 0 | +9.7 ps, *estimate* | T8, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | +7.1 ps at FF, *estimate* | T8, sign-off |
+| Flat setup at SS, func / shift | slack at least 0 | +3.9 ps / +4,586.9 ps, *estimate* | T8 with R7, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +10.7 ps / +10.7 ps, *estimate* | T8 with R7 |
+| Flat hold at FF, func / shift | slack at least 0 | +4.5 ps / +1.0 ps, *estimate* | T8 with R7 |
+| Worst cross-boundary hold | slack at least 0 | +22.1 ps top to slice, +54.6 ps slice to top (FF), *estimate* | T8 with R7, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 543.4 / 396.4 ps at SS | T8 with R7 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | **123.8 ps at SS, 116.5 ps at FF: miss** | T8 with R7 |
+| Slice port-register skew | at most 47.15 ps | 38.8 ps at SS | R7, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 40.1 ps slice, 21.2 ps top | R7, T8, sign-off |
+| Data slew at SS | at most 320 ps | met at both levels | R7, T8, sign-off |
+| Hold buffers | under 10% of cell area | slice 3.03%, top 6.67% | R7, T8, `checks/layout_targets.tcl` |
+| Vt mix, SLVT share | at most 25% | slice 11.04%, top 7.74% | R7, T8 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.28% slice, 1.75% top | R7, T8, sign-off with the bumps |
+| Power at TT, workload | none | 65.7 mW a slice, 310.8 mW in all | R7, T8, sign-off |
 
-Every figure meets its target. The top's slack above is its own
-sign-off, which times the slices by their Liberty views, and the flat
-rows read both levels' netlists and parasitics. The top's static drop
-counts each slice at the 65.8 mW of its own run.
+Every figure but the core skew meets its target. The top's slack above
+is its own sign-off, which times the slices by their Liberty views, and
+the flat rows read both levels' netlists and parasitics. The top's
+static drop counts each slice at the 65.7 mW of its own run. The worst
+setup path of the top at SS (+9.7 ps) starts at a destination-table SRAM.
 
 From T3 to T4 the top's pins over the slew limit went from 8 to 0 and
 its flat hold in scan shift at FF from -4.1 to +1.5 ps, and from T5 to
@@ -138,7 +162,7 @@ complete; the specification's section on sizes says where the cells go.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file; `rtl/macros/` the project's models of the two SRAM macros |
 | `tb/` | the self-checking top-level bench, which also tests the slice where it stands |
-| `eco/` | release 1.1: the RTL and bench patches, applied by make to copies of `rtl/` and `tb/`, and the new logic alone |
+| `eco/` | release 1.1: the RTL and bench patches, applied to copies of `rtl/` and `tb/`, the new logic alone, and the make stages of the ECO |
 | `model/` | the Python reference model and the Murphi models of the tag, slot and credit protocol |
 | `tests/` | tests of the reference model; `tests/cases/` inputs the project writes, some generated by `model/gen_vectors.py` |
 | `constraints/` | SDC by level and mode |
@@ -163,24 +187,24 @@ contain.
 | `make abstract-slice` | the placed slice's LEF and Liberty views, for early top runs |
 | `make gds-slice views-slice` | the slice through scan stitching, clock tree, routing, ECO, GDS and its hand-off views |
 | `make gds-top views-top` | the top around the routed slice's views, to GDS and its hand-off views |
-| `make synth-eco join-eco` | the 1.1 RTL synthesized whole, the new logic alone, and the new logic joined to the routed 1.0 top in `build/cooma_kvg_eco/` |
-| `make route-eco gds-eco views-eco` | the changed nets routed in a region and checked on the full database, then the top's post-route stages, GDS, hand-off views and the picture of the new cells of the ECO'd top |
-| `make signoff` | every level to GDS, the ECO included, `signoff run` on the slice and on the ECO'd top, then the project's own checks on the ECO'd top; fails on any miss |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's while the top is built), then the project's own checks; fails on any miss |
 | `make own-checks` | the project's own checks alone, on the built levels |
+| `make sram-paths` | the worst paths into and out of the SRAMs at each level, mode and corner, with and without the SRAMs' check derate, in `build/checks/sram_paths/` |
+| `make -f Makefile -f eco/queue_empty_count.mk synth-eco join-eco route-eco gds-eco views-eco` | the 1.1 ECO on the built top, in `build/cooma_kvg_eco/` |
 | `make ci-flow` | the slice through placement with the constraint, macro and supply checks |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 `build/` is where every result goes, and nothing in it is committed.
 Stages rerun when the content of their inputs changes. `NUM_THREADS`
-sets the thread count (8 by default); the router's result depends on
-it. The placement's mirroring step does not give the same result twice
+sets the thread count (12 by default) and `SIGNOFF_THREADS` that of
+the sign-off runs (6); the router's result depends on the first. The placement's mirroring step does not give the same result twice
 from the same files (a few inverters flip differently), so two builds'
 routes match only when their placements do (`runs/release-1.0.rst`).
 
 ## Tests
 
 CI runs `bash .ci/run`: the model's tests, the function checks (lock,
-design, bench, mutants and coverage) of the slice and of the 1.1 top,
-the 1.0 top's bench, the slice through placement, the early sign-off of
-the slice, the 1.0 top and the 1.1 top, and the floorplan check.
+design, bench, mutants and coverage) of the slice and of the top, the
+slice through placement, the early sign-off of the slice and of the
+top, and the floorplan check.
