@@ -44,6 +44,8 @@ E3    cooma_kvg   routed     +9.7      0         +0.6 FF   --        91 / 71    
 E4    cooma_kvg   ECO route  not run   not run   not run   --        0 / 17     not run     eco-1.1.rst
 R7    kvg_slice   routed     +15.7     0         +2.9 FF   0         0          10,619      sram-check-derate.rst
 T8    cooma_kvg   routed     +9.7      0         +6.7 TT   0         0          87,216      sram-check-derate.rst
+R8    kvg_slice   routed     +8.4      0         +7.0 FF   0         0          10,643      sram-check-derate.rst
+T9    cooma_kvg   routed     +5.5      0         +5.7 FF   0         0          87,226      sram-check-derate.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -78,4 +80,5 @@ place-slice abstract-slice place-top check-floorplan ci-flow`` in 6
 minutes 42 seconds on four threads.
 R7 and T8 are one ``make signoff`` in a fresh clone of commit 38cd337
 on 12 threads, the first with the SRAMs' setup and hold checks derated;
-T8's hold column is its worst corner, TT (+7.1 ps at FF).
+T8's hold column is its worst corner, TT (+7.1 ps at FF). R8 and T9 are
+the same for commit e995abe, with the clock tree changes.

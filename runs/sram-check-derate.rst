@@ -106,6 +106,67 @@ in release 1.0, because the top is padded to the slices' mean register
 arrival and the slices' arrivals have a late tail. With the slice's own
 spread alone the core skew would have been over 100 ps.
 
+Run R8 and T9
+=============
+
+Commit e995abe changed the clock trees at the cause found above. In the
+slice, a leaf buffer moves to the branch of its level and domain whose
+driver is at least 15 um nearer than its own (two leaves in this
+placement, ``clkbuf_leaf_2_clk_regs`` among them, 46.2 to 28.9 um), and
+the padding reads each sink's arrival on one global route against its
+placement estimate and adds the difference (4.1 to 59.1 ps). In the top,
+the slice's clock port counts with the middle of the slice's sink range
+(297.7 ps in R7's views) instead of its register mean (274.3 ps).
+A first trial had padded on a fresh global route in every pass; the
+latest sink moved 120 ps later over ten passes and the trial was
+dropped.
+
+``make signoff`` in a fresh clone of e995abe ran from 15:21 to 18:00
+UTC on 12 threads. The slice repeated R7 up to the tree:
+
+.. code-block:: text
+
+   cts: leaf clkbuf_leaf_2_clk_regs from clknet_3_6_0_clk_regs (46.2 um) to clknet_3_5_0_clk_regs (28.9 um)
+   cts: routed minus estimated arrival 4.1 to 59.1 ps over 6834 sinks
+   cts: clk pass 7 sinks 308.1 to 355.6 ps, 0 buffers added
+
+===================================  ================  ==============
+Clock figure                         R7                R8
+===================================  ================  ==============
+slice sinks, spread at global route  93.4 ps           66.8 ps
+slice sinks, spread after routing    95.4 ps           58.6 ps
+core skew, SS / FF                   123.8 / 116.5 ps  79.2 / 71.2 ps
+core insertion at SS                 543.4 ps          535.6 ps
+top registers, centre, mean          436.2 ps          474.2 ps
+===================================  ================  ==============
+
+The slice gave SIGNOFF PASS with 29 checks, its record among them, and
+every own check passed. The top failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 262 s
+           fail slew/func/FF: 16 pins over; worst _22437_/A 0.3293 ns (at most 0.32), _22092_/A 0.3293 ns (at most 0.32)
+           fail slew/shift/FF: 16 pins over; worst _22437_/A 0.3293 ns (at most 0.32), _22092_/A 0.3293 ns (at most 0.32)
+   SIGNOFF FAIL cooma_kvg (not signed off): 29 passed; failed: electrical
+
+The 16 pins are loads of ``net3061`` (57 loads, 116 um on M2 to M4),
+driven by the BUFx5 placement buffer ``place3062``. In OpenSTA on T9's
+netlist and SPEF the far load sees 319.8 ps at SS and 329.3 ps at FF,
+with 109.7 and 25.3 ps at the driver's output, so the wire takes about
+300 ps. The top's post-route stage saw it and could not repair it,
+since it swaps thresholds only and the driver is already SLVT:
+
+.. code-block:: text
+
+   timing_eco: pins over their slew limit 17 to 16
+
+A BUFx10 in place of the BUFx5 gives 315.8 ps at FF (BUFx16f 311.3 ps).
+Resizing it, or splitting the net, moves cells on the routed top, which
+its post-route stage does not do; that repair is the next step. T8's
+placement had no such net.
+
+
 SRAM paths before and after
 ===========================
 
@@ -164,11 +225,43 @@ late branch described above (``clkbuf_3_6_0_clk_regs`` 47.3 ps,
 starts at the destination table's SRAM and was already derated on its
 clock-to-output arc.
 
+Release 1.0 timed again
+=======================
+
+The release commit 948455d was built again on this machine in a clone
+of its own, on its default of eight threads (``make gds-slice
+views-slice gds-top views-top``). The slice repeats R6: sign-off's
+slack with the constraints of 948455d is +17.594 ps setup and +5.478 ps
+hold, R6's figures to the picosecond. The top repeats T7's router lines
+(19,289 vertical and 30,545 horizontal wires, 15,804 violations on the
+first pass) and its slack (+3.125 ps setup, +4.081 ps hold). The same
+databases were then timed with the derated checks by ``signoff run
+--only slack`` and by flat timing (``checks/flat_timing.tcl``, both
+modes at both corners) from a clone of the current commit. The
+"before" column is release 1.0's record, which the rebuilt slice and top
+repeat in sign-off's slack.
+
+==============================  ===============  ===============
+Level                           Before           After
+==============================  ===============  ===============
+slice R6, setup / hold          +17.6 / +5.5 ps  +17.6 / +2.4 ps
+top T7, setup / hold            +3.1 / +4.1 ps   +3.1 / +3.0 ps
+flat, setup at SS / hold at FF  +3.1 / +5.2 ps   +3.1 / +2.4 ps
+==============================  ===============  ===============
+
+The worst SRAM paths of the released slice moved by the same 5.0 ps;
+its worst hold path into an SRAM at FF went from +7.4 to +2.4 ps
+(``u_banks.gen_pair[0].gen_word[1].u_bank.u_macro/addr_in[7]``). The
+top's sign-off takes the slices from the Liberty views of 948455d,
+which were written with the older constraint, while flat timing reads
+both netlists and passes in both modes at both corners (hold at SS
++14.9 ps). The released layout thus meets every slack target with the
+derated checks too, by 2.4 ps at the least.
+
 Not run
 =======
 
-The databases of R6 and T7 are not on this machine, so the released
-layout itself was not timed with the derated checks. The before and
-after figures above are on R7 and T8, with the derate taken out and put
-back. ``signoff run --release`` was not run, since neither level has
-passed sign-off.
+``signoff run --release`` was not run, nor ``--record`` on R8 and T9:
+the slice's record check passed against R7's rows and the top's against
+T4's. The SRAM path tables above are on R7 and T8 and were not repeated
+on R8 and T9.
