@@ -234,8 +234,11 @@ Each slice q drives one operand bus ``opq_*`` on ``clk`` with a valid
 and ready handshake. A transfer happens in a cycle in which
 ``opq_valid`` and ``opq_ready`` are both high. While valid is high
 without ready, every output of the bus holds. Each slice queues 4 tiles
-of each kind behind the one on its bus. While one slice's queue of a
-kind is full, no tile of that kind is sent to any bus.
+of each kind behind those that it has started, which are at most 3
+value tiles and 4 key tiles, those on its bus included, so a stalled
+bus lets at most 7 value tiles and 8 key tiles complete on the other
+buses ahead of it. While one slice's queue of a kind is full, no tile of
+that kind is sent to any bus.
 
 ======================  =====  ==========================================================
 Port                    Dir    Function
