@@ -72,7 +72,8 @@ CTS_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
 GRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl \
                   flow/lib/global_route.tcl
 DRT_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/detail_route.tcl
-ECO_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/eco_route.tcl
+ECO_FLOW       := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/eco_route.tcl \
+                  flow/lib/extract.tcl flow/lib/slew_route.tcl
 FINISH_FLOW    := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/finish.tcl
 VIEWS_FLOW     := flow/lib/kit.tcl flow/lib/libraries.tcl flow/lib/reports.tcl flow/lib/views.tcl
 
@@ -178,12 +179,15 @@ $(SLICE)/grouted.odb: $(call sum,$(SLICE)/cts.odb $(GRT_FLOW) $(SLICE_SDC) $(SLI
 $(SLICE)/routed.odb: $(call sum,$(SLICE)/grouted.odb $(DRT_FLOW) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/detail_route.tcl,detail_route)
 
-# The last misses are repaired on extracted parasitics and routed again
+# The last misses are repaired on extracted parasitics and routed
+# again, and then every net near the slew limit at either corner
 $(SETTINGS)/kvg_slice.eco: SETTING = 1
 
 $(SLICE)/eco.odb: $(call sum,$(SLICE)/routed.odb $(ECO_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT)) \
                   $(SETTINGS)/kvg_slice.eco
 	$(call openroad_stage,kvg_slice,flow/lib/eco_route.tcl,eco_route,ECO_REPAIR=1)
+	$(call openroad_stage,kvg_slice,flow/lib/extract.tcl,eco_extract,IN_DB=$(SLICE)/eco.odb OUT_SPEF=$(SLICE)/eco.spef)
+	$(call openroad_stage,kvg_slice,flow/lib/slew_route.tcl,slew_route)
 
 $(SLICE_FINAL) &: $(call sum,$(SLICE)/eco.odb $(FINISH_FLOW) $(SLICE_SDC) $(SLICE_LAYOUT))
 	$(call openroad_stage,kvg_slice,flow/lib/finish.tcl,finish)
@@ -254,16 +258,19 @@ $(TOP)/grouted.odb: $(call sum,$(TOP)/cts.odb $(GRT_FLOW) $(TOP_SDC) $(TOP_LAYOU
 $(TOP)/routed.odb: $(call sum,$(TOP)/grouted.odb $(DRT_FLOW) $(TOP_LAYOUT))
 	$(call openroad_stage,cooma_kvg,flow/lib/detail_route.tcl,detail_route)
 
-# The top's routed database is not repaired with new buffers. After its
-# hold and slew repair (673 and 18 buffers) the whole top was routed
-# again, and the router still had 7,269 violations after 8 iterations.
-# Its last setup, hold and slew misses are taken by threshold swaps,
-# which change no wire.
+# The top's routed database gets no general repair. After its hold and
+# slew repair (673 and 18 buffers) the whole top was routed again, and
+# the router still had 7,269 violations after 8 iterations. Nets near
+# the slew limit get stronger drivers or a split, and only their wires
+# are routed again. The last setup, hold and slew misses are then taken
+# by threshold swaps, which change no wire.
 $(SETTINGS)/cooma_kvg.eco: SETTING = 0
 
 $(TOP)/eco.odb: $(call sum,$(TOP)/routed.odb $(ECO_FLOW) flow/lib/timing_eco.tcl $(TOP_SDC) $(TOP_LAYOUT)) \
                 $(SETTINGS)/cooma_kvg.eco
 	$(call openroad_stage,cooma_kvg,flow/lib/eco_route.tcl,eco_route,ECO_REPAIR=0)
+	$(call openroad_stage,cooma_kvg,flow/lib/extract.tcl,eco_extract,IN_DB=$(TOP)/eco.odb OUT_SPEF=$(TOP)/eco.spef)
+	$(call openroad_stage,cooma_kvg,flow/lib/slew_route.tcl,slew_route)
 	$(call openroad_stage,cooma_kvg,flow/lib/timing_eco.tcl,timing_eco)
 
 $(TOP_FINAL) &: $(call sum,$(TOP)/eco.odb $(FINISH_FLOW) $(TOP_SDC) $(TOP_LAYOUT))

@@ -82,6 +82,8 @@ $(ECO)/eco.odb: $(call sum,$(ECO)/routed.odb $(ECO_FLOW) flow/lib/timing_eco.tcl
                 $(SETTINGS)/cooma_kvg.eco
 	DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) ECO_REPAIR=0 \
 	$(OPENROAD) flow/lib/eco_route.tcl > $(ECO)/logs/eco_route.log 2>&1 || { tail -20 $(ECO)/logs/eco_route.log; exit 1; }
+	DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) IN_DB=$(ECO)/eco.odb OUT_SPEF=$(ECO)/eco.spef \
+	$(OPENROAD) flow/lib/extract.tcl > $(ECO)/logs/eco_extract.log 2>&1 || { tail -20 $(ECO)/logs/eco_extract.log; exit 1; }
 	DESIGN=cooma_kvg OUT_DIR=$(ECO) NUM_THREADS=$(NUM_THREADS) \
 	$(OPENROAD) flow/lib/timing_eco.tcl > $(ECO)/logs/timing_eco.log 2>&1 || { tail -20 $(ECO)/logs/timing_eco.log; exit 1; }
 

@@ -85,6 +85,10 @@ set hold_margin   6
 set eco_hold_margin  8
 set eco_slew_margin  10
 
+# A net that no stronger driver brings within the slew margin is split,
+# the farther half of its loads behind this buffer
+set slew_split_buffer BUFx6f_ASAP7_75t_SL
+
 # Threshold swaps after routing aim 2 ps past zero on setup, since the
 # sign-off's slack can differ from the flow's by a few tenths
 set eco_setup_margin 2

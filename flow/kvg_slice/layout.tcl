@@ -57,6 +57,10 @@ set hold_margin   6
 set eco_hold_margin  8
 set eco_slew_margin  10
 
+# A net that no stronger driver brings within the slew margin is split,
+# the farther half of its loads behind this buffer
+set slew_split_buffer BUFx6f_ASAP7_75t_SL
+
 # ------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------

@@ -26,7 +26,7 @@ if {[info exists ::env(ECO_HOLD_TARGET_PS)]} {
 
 read_db $out/eco.odb
 foreach corner $session_corners {
-  read_spef -corner $corner $out/routed.spef
+  read_spef -corner $corner $out/eco.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc(func)
@@ -163,17 +163,20 @@ for {set round 1} {$round <= 3 && [worst slow max] < $setup_target} {incr round}
   if {!$kept} break
 }
 
-# Slew at SS, by the driver of each pin over its limit, one flavour
-# faster at a time, while hold at FF stays above its own worst
+# Slew at either corner, by the driver of each pin over its limit, one
+# flavour faster at a time, while hold at FF stays above its own worst
 proc slew_violators {} {
   utl::redirectStringBegin
-  report_check_types -max_slew -violators -scene slow
+  report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       lappend pins $name
     }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "timing_eco: read [llength $pins] pins over the slew limit, the checker counts [sta::max_slew_violation_count]"
   }
   return $pins
 }
