@@ -70,10 +70,12 @@ set place_density 0.60
 
 # Long nets through the north channel run mostly on M2, and extraction
 # read their slews up to 65% above the global-route estimate. In T3 the
-# eight pins over 320 ps were all on nets of 130 to 185 um with one
-# BUFx2 or BUFx3 driver. Repair splits every net over 120 um and aims
-# 15% under the limit.
-set repair_options {-max_wire_length 120 -slew_margin 15}
+# eight pins over 320 ps were on nets of 130 to 185 um with one BUFx2
+# or BUFx3 driver, and in T9 16 loads of a 116 um net with 57 loads
+# read 329 ps behind a BUFx5. Repair splits every net over 100 um, which
+# cuts the wire term of such a net to about three quarters, and aims 15%
+# under the limit.
+set repair_options {-max_wire_length 100 -slew_margin 15}
 
 # The functional constraints hold the scan enable at 0, so no repair
 # saw its paths, and flat timing in shift missed hold by 4.1 ps at three

@@ -57,8 +57,11 @@ set hold_margin   6
 set eco_hold_margin  8
 set eco_slew_margin  10
 
-# A net that no stronger driver brings within the slew margin is split,
-# the farther half of its loads behind this buffer
+# After the last route the flow reads the same extraction and timer as
+# sign-off, so its slew stage aims 2% under the limit. A net that no
+# stronger driver brings there is split, the farther half of its loads
+# behind this buffer.
+set slew_route_margin 2
 set slew_split_buffer BUFx6f_ASAP7_75t_SL
 
 # ------------------------------------------------------------------

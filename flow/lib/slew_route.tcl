@@ -60,7 +60,7 @@ if {$limit eq ""} {
 if {[info exists ::env(ECO_SLEW_TARGET_PS)]} {
   set target $::env(ECO_SLEW_TARGET_PS)
 } else {
-  set target [expr {$limit * (100.0 - $eco_slew_margin) / 100.0}]
+  set target [expr {$limit * (100.0 - $slew_route_margin) / 100.0}]
 }
 
 # Pins over a limit at any corner, read from the checker's report and
@@ -281,6 +281,37 @@ global_route -end_incremental \
   -congestion_report_file $out/reports/slew_congestion.rpt
 global_connect
 
+# The router routes every net that has guides, over the wires of the
+# others, and the global router leaves guides on every net. Only the
+# rerouted nets keep theirs, so every other wire stays as it is.
+proc hold_other_nets {} {
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $::rerouted [$net getName]]} {
+      if {![llength [$net getGuides]]} {
+        error "slew: net [$net getName] has no guides to route on"
+      }
+    } else {
+      $net clearGuides
+    }
+  }
+}
+
+# The stage fails on any violation that the router leaves
+proc route_violations {file} {
+  set count 0
+  if {[file exists $file]} {
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      if {[string match "*violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
 # ------------------------------------------------------------------
 #  Route the changed nets
 # ------------------------------------------------------------------
@@ -289,15 +320,23 @@ set route_arguments [list \
   -output_drc           $out/reports/slew_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose              1]
+hold_other_nets
+file delete $out/reports/slew_drc.rpt
 detailed_route {*}$route_arguments
 
 set antennas [check_antennas -report_file $out/reports/slew_antennas.rpt]
 for {set pass 0} {$antennas > 0 && $pass < 3} {incr pass} {
   repair_antennas -jumper_only
+  hold_other_nets
+  file delete $out/reports/slew_drc.rpt
   detailed_route {*}$route_arguments
   set antennas [check_antennas -report_file $out/reports/slew_antennas.rpt]
 }
-puts "slew: $antennas nets break antenna rules"
+set violations [route_violations $out/reports/slew_drc.rpt]
+puts "slew: $violations route violations, $antennas nets break antenna rules"
+if {$violations || $antennas} {
+  error "slew: the rerouted nets leave $violations route violations and $antennas antenna nets"
+}
 
 write_db $out/eco.odb
 
