@@ -271,6 +271,79 @@ dict for {name flag} $changed {
     dict set rerouted [$net getName] $net
   }
 }
+
+# A held wire on M1 or M2, or a V1 or V2 cut, over a changed cell can
+# leave its pins no access, so every signal net with such a shape is
+# routed again on its own guides as well. Clock nets stay as they are.
+set reach [expr {round(0.3 * $units)}]
+set tile  [expr {5 * $units}]
+set cells {}
+dict for {name flag} $changed {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend cells $tx,$ty [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc over_cell {box} {
+  for {set tx [expr {[$box xMin] / $::tile}]} {$tx <= [$box xMax] / $::tile} {incr tx} {
+    for {set ty [expr {[$box yMin] / $::tile}]} {$ty <= [$box yMax] / $::tile} {incr ty} {
+      if {![dict exists $::cells $tx,$ty]} continue
+      foreach cell [dict get $::cells $tx,$ty] {
+        lassign $cell x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set released 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]
+      || [$net getWire] eq "NULL"} continue
+  if {[$net getNonDefaultRule] ne "NULL" || [clock_net $net]} continue
+  $paths begin [$net getWire]
+  set over 0
+  while {!$over && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set geometry [odb::dbWirePathShape_shape_get $shape]
+      if {[$geometry isVia]} {
+        set via [$geometry getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$geometry getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      if {[over_cell [$geometry getBox]]} {
+        set over 1
+        break
+      }
+    }
+  }
+  if {$over} {
+    dict set rerouted [$net getName] $net
+    incr released
+  }
+}
+puts "slew: $released nets over the changed cells routed again"
+
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
