@@ -370,18 +370,20 @@ proc hold_other_nets {} {
   }
 }
 
-# The stage fails on any violation that the router leaves
+# The stage fails on any violation that the router leaves, and on a
+# route that wrote no report
 proc route_violations {file} {
-  set count 0
-  if {[file exists $file]} {
-    set report [open $file]
-    foreach line [split [read $report] \n] {
-      if {[string match "*violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $report
+  if {![file exists $file]} {
+    error "slew: the router wrote no report $file"
   }
+  set count 0
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $report
   return $count
 }
 
