@@ -13,52 +13,45 @@ synthesis.
 
 ![Routed top level: four slices and the centre region](doc/images/cooma_kvg_routed.png)
 
-The picture is the routed top of run T9, drawn from its GDS by
+The picture is the routed top of run T10, drawn from its GDS by
 `flow/lib/layout_picture.py`. `doc/images/cooma_kvg_eco_cells.png`
 shows the 260 cells of the 1.1 ECO (run E3) in black over M2 and M3 of
 the centre region, drawn by `flow/lib/eco_picture.py`.
 
 ## Status
 
-The block is **not signed off**. Its RTL is that of release 1.0, frozen
-at commit 9dea257. Release 1.0 (commit 948455d, slice run R6, top run
-T7, `runs/release-1.0.rst`) was signed off while the constraints
-derated only the SRAMs' delays, so the SRAMs' setup and hold checks kept
-their typical values at SS and FF. The constraints now derate those
-checks by 10% as well (`runs/sram-check-derate.rst`), and both levels
-were built again with them.
+The block is **not signed off** in one run yet. Its RTL is that of
+release 1.0, frozen at commit 9dea257. Release 1.0 (commit 948455d,
+slice run R6, top run T7, `runs/release-1.0.rst`) was signed off while
+the constraints derated only the SRAMs' delays. The constraints now
+derate their checks by 10% as well (`runs/sram-check-derate.rst`).
 
 The figures below come from one `make signoff` in a fresh clone of
-commit e995abe (slice run R8, top run T9, 12 threads). The slice gave
+commit ef94450 (slice run R9, top run T10, 12 threads). The slice gave
 SIGNOFF PASS, and every one of the project's own checks passed: the
-clock table at both corners (core skew 79.2 ps at SS), flat timing in
+clock table at both corners (core skew 82.1 ps at SS), flat timing in
 both modes at both corners, the scan shift through all 20 chains, the
 four-state check on the RTL and the netlists, the layout targets and
-the slice against its port budgets. The top passed 29 of its 30 checks
-and failed one:
+the slice against its port budgets. The top passed every item but one,
+the pending row of the slew miss that it no longer had
+(`nothing fails under the pending row ... remove the row`). Commit
+843b672 empties `signoff/pending`, and its `make signoff` has not
+finished.
+
+The run before it, T9, had missed the 320 ps data slew limit at FF at
+16 loads of one 116 um net behind a BUFx5 (329.3 ps), which the top's
+post-route threshold swaps could not repair. The top's repair now splits
+nets over 100 um instead of 120 um, and a slew stage after the routed
+repair at both levels gives stronger drivers to, or splits, every net
+within 2% of the limit at any corner and routes only the changed nets
+again (`runs/slew-repair.rst`). In R9 and T10 that stage found no such
+net, and the top's worst data slew is 297.4 ps at SS. The stage's own
+route has not yet closed on a layout, which the table below keeps open.
 
 | Item | Result | State |
 |---|---|---|
-| top sign-off, electrical | slew at FF over 320 ps at 16 pins, 329.3 ps worst, in both modes | **open** |
+| slew stage, route of the changed nets | on the routed slice with a forced target (S1 to S3): the router stopped on a pin without an access point with 114 nets repaired (S2), and six legalized cells still left 360 violations in its second pass (S3) | **open**, not reached by R9 or T10 |
 
-All 16 pins are loads of one net (`net3061`, 57 loads, 116 um of M2 to
-M4) driven by a BUFx5 placement buffer. Its far loads see 319.8 ps at
-SS and 329.3 ps at FF, where the driver's edge is sharper but the wire
-still takes 300 ps. The top's post-route stage repairs slew by threshold
-swaps alone, and the driver is already SLVT. In OpenSTA a BUFx10 driver
-brings the pin to 315.8 ps at FF. The row stands in `signoff/pending`.
-
-The first run of the derated checks, R7 and T8 from commit 38cd337,
-passed every timing item too but missed core skew (123.8 ps at SS): one
-of the slice's third-level clock nets served a leaf and two SRAM clock
-buffers across the SRAM block, where only M5 and M6 are free, and ran
-45 ps later than its placement estimate. The flow of commit e995abe
-moves such leaves to the nearer branch, pads the slice's branches on
-arrivals measured once on a global route, and balances the top to the
-middle of the slice's sink range instead of its mean. The slice's sinks
-then spread over 58.6 ps (R7: 95.4 ps). Release 1.0's layout, built
-again from 948455d, also meets every slack target with the derated
-checks, by 2.4 ps at the least (`runs/sram-check-derate.rst`).
 
 The ECO of release 1.1 below is outside `make signoff` and CI.
 
@@ -99,7 +92,7 @@ the specification now derives.
 ## Targets and results
 
 The table gives each target of the specification against its figure in
-slice run R8 and top run T9 (commit e995abe). Rows marked *estimate*
+slice run R9 and top run T10 (commit ef94450). Rows marked *estimate*
 can have SRAM paths among their worst paths, and the kit gives the SRAMs
 a typical timing view only, which every corner reads with a 10% derate
 on the SRAMs' delays and checks.
@@ -111,33 +104,33 @@ on the SRAMs' delays and checks.
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 in the latency test, 24 at most over all tests | bench |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R8, T9, sign-off |
-| Mutants caught, all modules / control | at least 85% / 70% | slice 93% / 100%, top 100% / 90% | R8, T9, sign-off |
-| Slice cells | about 24,000 | 27,297 at synthesis | R8 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T9 |
-| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R8 |
-| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T9 |
-| Slice utilization | 54% | 53.99% routed | R8, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest (north channel) | T9, `checks/layout_targets.tcl` |
-| Setup at SS, slice alone | slack at least 0 | +8.4 ps, *estimate* | R8, sign-off |
-| Hold at SS and FF, slice alone | slack at least 0 | +7.0 ps at FF, *estimate* | R8, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | +5.5 ps, *estimate* | T9, sign-off |
-| Hold at SS and FF, top with slice views | slack at least 0 | +5.7 ps at FF, *estimate* | T9, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | +5.5 ps / +4,644.8 ps, *estimate* | T9 with R8, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | +7.6 ps / +7.6 ps, *estimate* | T9 with R8 |
-| Flat hold at FF, func / shift | slack at least 0 | +6.6 ps / +6.6 ps, *estimate* | T9 with R8 |
-| Worst cross-boundary hold | slack at least 0 | +45.0 ps top to slice, +40.7 ps slice to top (FF), *estimate* | T9 with R8, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 535.6 / 393.7 ps at SS | T9 with R8 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 79.2 ps at SS, 71.2 ps at FF | T9 with R8 |
-| Slice port-register skew | at most 47.15 ps | 22.1 ps at SS | R8, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 35.2 ps slice, 22.9 ps top | R8, T9, sign-off |
-| Data slew, every corner | at most 320 ps | slice met; top 319.8 ps at SS, **329.3 ps at FF at 16 pins: miss** | R8, T9, sign-off |
-| Hold buffers | under 10% of cell area | slice 3.04%, top 6.74% | R8, T9, `checks/layout_targets.tcl` |
-| Vt mix, SLVT share | at most 25% | slice 11.36%, top 7.89% | R8, T9 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.26% slice, 1.75% top | R8, T9, sign-off with the bumps |
-| Power at TT, workload | none | 66.0 mW a slice, 312.3 mW in all | R8, T9, sign-off |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R9, T10, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | slice 93% / 100%, top 100% / 90% | R9, T10, sign-off |
+| Slice cells | about 24,000 | 27,297 at synthesis | R9 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T10 |
+| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R9 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T10 |
+| Slice utilization | 54% | 53.99% routed | R9, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T10, `checks/layout_targets.tcl` |
+| Setup at SS, slice alone | slack at least 0 | +8.4 ps, *estimate* | R9, sign-off |
+| Hold at SS and FF, slice alone | slack at least 0 | +7.0 ps at FF, *estimate* | R9, sign-off |
+| Setup at SS, top with slice views | slack at least 0 | +18.0 ps, *estimate* | T10, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | +6.7 ps at SS, +8.0 ps at FF, *estimate* | T10, sign-off |
+| Flat setup at SS, func / shift | slack at least 0 | +8.4 ps / +4,702.8 ps, *estimate* | T10 with R9, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +6.7 ps / +6.7 ps, *estimate* | T10 with R9 |
+| Flat hold at FF, func / shift | slack at least 0 | +7.0 ps / +7.0 ps, *estimate* | T10 with R9 |
+| Worst cross-boundary hold | slack at least 0 | +39.7 ps top to slice, +43.7 ps slice to top (FF), *estimate* | T10 with R9, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 539.9 / 395.7 ps at SS | T10 with R9 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 82.1 ps at SS, 73.2 ps at FF | T10 with R9 |
+| Slice port-register skew | at most 47.15 ps | 22.1 ps at SS | R9, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 35.2 ps slice, 22.3 ps top | R9, T10, sign-off |
+| Data slew, every corner | at most 320 ps | 313.3 ps slice, 297.4 ps top, both at SS | R9, T10, sign-off |
+| Hold buffers | under 10% of cell area | slice 3.04%, top 6.77% | R9, T10, `checks/layout_targets.tcl` |
+| Vt mix, SLVT share | at most 25% | slice 11.36%, top 7.71% | R9, T10 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.26% slice, 1.75% top | R9, T10, sign-off with the bumps |
+| Power at TT, workload | none | 66.0 mW a slice, 312.8 mW in all | R9, T10, sign-off |
 
-Every figure but the top's data slew at FF meets its target. The top's
+Every figure meets its target. The top's
 slack above is its own sign-off, which times the slices by their
 Liberty views, and the flat rows read both levels' netlists and
 parasitics. The top's static drop counts each slice at the 66.0 mW of
