@@ -51,6 +51,8 @@ S2    kvg_slice   slew ECO   not run   not run   not run   --        684        
 S3    kvg_slice   slew ECO   not run   not run   not run   --        360        not run     slew-repair.rst
 R9    kvg_slice   routed     +8.4      0         +7.0 FF   0         0          10,643      slew-repair.rst
 T10   cooma_kvg   routed     +18.0     0         +6.7 SS   0         0          87,308      slew-repair.rst
+R10   kvg_slice   routed     +8.4      0         +7.0 FF   0         0          10,643      slew-repair.rst
+T11   cooma_kvg   routed     +13.8     0         +7.3 SS   0         0          87,308      slew-repair.rst
 ====  ==========  =========  ========  ========  ========  ========  =========  ==========  =====================
 
 The top's area includes the four slices as macros, 138.78 um square up
@@ -87,6 +89,7 @@ R7 and T8 are one ``make signoff`` in a fresh clone of commit 38cd337
 on 12 threads, the first with the SRAMs' setup and hold checks derated;
 T8's hold column is its worst corner, TT (+7.1 ps at FF). R8 and T9 are
 the same for commit e995abe, with the clock tree changes. R9 and T10
-are the same for commit ef94450, with the slew repair. S1 to S3 are
+are the same for commit ef94450, and R10 and T11 for commit 843b672,
+with the slew repair. S1 to S3 are
 trials of the slew stage on R9's routed slice with a forced target;
 their DRC column is the router's count when each ended.

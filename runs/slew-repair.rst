@@ -81,7 +81,7 @@ changed cells left several hundred violations after a pass, so the
 stage's route has not closed on any layout. The report of the router's
 violations was not read in any trial, since each ended before writing
 it, and their kind is not known. Neither level reached the route in R9
-or T10.
+to T11.
 
 Runs R9 and T10
 ===============
@@ -129,17 +129,51 @@ Runs R10 and T11
 
 ``make signoff`` in a fresh clone of commit 843b672, which empties
 ``signoff/pending`` and routes the nets over the changed cells in the
-slew stage, started at 23:01 UTC on 12 threads and had not finished when
-this record was written.
+slew stage, ran from 23:01 to 02:19 UTC on 12 threads, beside the
+trials and CI. The slice is R9 again (the same final database and
+netlist, its SPEF differing only in its date line). The top's placement
+came out different from T10's, as the placement's mirroring step does,
+so T11 is a layout of its own. The slew stage found nothing at either
+level again:
+
+.. code-block:: text
+
+   kvg_slice  limit 320.0 ps, target 313.6 ps, 0 pins over the limit, 0 over the target, 0 nets
+   cooma_kvg  limit 320.0 ps, target 313.6 ps, 0 pins over the limit, 0 over the target, 0 nets
+   cooma_kvg  timing_eco: setup at SS 13.8 to 13.8 ps, hold at FF 1.7 to 8.1 ps, 98 cells swapped
+   SIGNOFF PASS cooma_kvg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kvg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed (16 of 16), and the record check passed at both
+levels.
+
+===================================  ===================  ===================
+Top figure                           T10                  T11
+===================================  ===================  ===================
+data slew at SS / FF, worst          297.4 / 290.6 ps     297.3 / 313.5 ps
+setup at SS (sign-off)               +18.0 ps             +13.8 ps
+hold at SS / FF (sign-off)           +6.7 / +8.0 ps       +7.3 / +8.0 ps
+core skew at SS / FF                 82.1 / 73.2 ps       82.3 / 74.2 ps
+core insertion at SS                 539.9 ps             540.2 ps
+flat setup at SS, func               +8.4 ps              +8.4 ps
+flat hold at SS / FF, func           +6.7 / +7.0 ps       +7.3 / +7.0 ps
+cross-boundary hold at FF            +39.7 / +43.7 ps     +39.1 / +44.4 ps
+hold buffers / SLVT share            6.77% / 7.71%        6.77% / 7.72%
+power at TT, workload                312.8 mW             312.8 mW
+===================================  ===================  ===================
+
+T11's worst slew at FF, 313.5 ps at ``_25027_/C``, lies 0.1 ps under the
+stage's target, so a layout like it can reach the stage's route.
 
 SRAM paths before and after
 ===========================
 
-``make sram-paths`` timed R9 and T10 at each level (the slice alone,
-the top with the slice's views, and both flat), mode and corner twice:
-with the constraints as they are (after) and with the SRAMs' check
-derate set back to 1.0 (before). Each row is the worst path into an
-SRAM (its setup or hold check) or out of it (from its clock), in ps.
+``make sram-paths`` timed R10 and T11, the layout that signs off, at
+each level (the slice alone, the top with the slice's views, and both
+flat), mode and corner twice: with the constraints as they are (after)
+and with the SRAMs' check derate set back to 1.0 (before). Each row is
+the worst path into an SRAM (its setup or hold check) or out of it
+(from its clock), in ps.
 
 .. code-block:: text
 
@@ -154,21 +188,21 @@ SRAM (its setup or hold check) or out of it (from its clock), in ps.
    slice  func   FF      setup  out of  422.3   422.3   info_scale[116]_reg/D                                             
    slice  func   FF      hold   into    14.7    9.7     u_banks.gen_pair[0].gen_word[1].u_bank.u_macro/wd_in[53]          
    slice  func   FF      hold   out of  178.7   178.7   u_read.gen_stream[0].u_stream.next_scale[45]_reg/D                
-   top    func   SS      setup  into    238.4   233.4   u_walker.g_way[1].u_way.u_macro/wd_in[1]                          
-   top    func   SS      setup  out of  20.6    20.6    u_return.line_count_q[47]_reg/D                                   
-   top    func   SS      hold   into    66.5    61.5    u_dest_table.u_lower.u_macro/wdata_in[38]                         
-   top    func   SS      hold   out of  232.8   232.8   error_event_address[25]_reg/D                                     
-   top    func   FF      setup  into    522.5   517.5   u_walker.g_way[1].u_way.u_macro/wd_in[1]                          
-   top    func   FF      setup  out of  324.5   324.5   u_return.line_count_q[41]_reg/D                                   
-   top    func   FF      hold   into    13.0    8.0     u_dest_table.u_lower.u_macro/wdata_in[19]                         
-   top    func   FF      hold   out of  201.6   201.6   error_event_address[25]_reg/D                                     
+   top    func   SS      setup  into    231.6   226.6   u_walker.g_way[1].u_way.u_macro/wd_in[11]                         
+   top    func   SS      setup  out of  19.1    19.1    u_return.line_count_q[47]_reg/D                                   
+   top    func   SS      hold   into    66.6    61.6    u_dest_table.u_lower.u_macro/wdata_in[38]                         
+   top    func   SS      hold   out of  232.5   232.5   error_event_address[1]_reg/D                                      
+   top    func   FF      setup  into    516.4   511.4   u_walker.g_way[1].u_way.u_macro/wd_in[11]                         
+   top    func   FF      setup  out of  325.6   325.6   u_return.line_count_q[41]_reg/D                                   
+   top    func   FF      hold   into    13.1    8.1     u_dest_table.u_lower.u_macro/wdata_in[30]                         
+   top    func   FF      hold   out of  201.3   201.3   error_event_address[1]_reg/D                                      
    flat   func   SS      setup  into    91.2    86.2    u_slice0/u_banks.gen_pair[3].gen_word[1].u_bank.u_macro/addr_in[2]
-   flat   func   SS      setup  out of  20.6    20.6    u_return.line_count_q[47]_reg/D                                   
-   flat   func   SS      hold   into    66.5    61.5    u_dest_table.u_lower.u_macro/wdata_in[38]                         
+   flat   func   SS      setup  out of  19.1    19.1    u_return.line_count_q[47]_reg/D                                   
+   flat   func   SS      hold   into    66.6    61.6    u_dest_table.u_lower.u_macro/wdata_in[38]                         
    flat   func   SS      hold   out of  194.6   194.6   u_slice1/u_read.gen_stream[0].u_stream.next_scale[45]_reg/D       
    flat   func   FF      setup  into    434.8   429.8   u_slice0/u_banks.gen_pair[2].gen_word[0].u_bank.u_macro/ce_in     
-   flat   func   FF      setup  out of  324.5   324.5   u_return.line_count_q[41]_reg/D                                   
-   flat   func   FF      hold   into    13.0    8.0     u_dest_table.u_lower.u_macro/wdata_in[19]                         
+   flat   func   FF      setup  out of  325.6   325.6   u_return.line_count_q[41]_reg/D                                   
+   flat   func   FF      hold   into    13.1    8.1     u_dest_table.u_lower.u_macro/wdata_in[30]                         
    flat   func   FF      hold   out of  178.7   178.7   u_slice1/u_read.gen_stream[0].u_stream.next_scale[45]_reg/D       
    =====  =====  ======  =====  ======  ======  ======  ==================================================================
 
@@ -176,9 +210,9 @@ In scan shift every hold row is the same but the slice's worst hold
 path out of an SRAM, which ends at
 ``u_read.gen_stream[1].u_stream.row_tail[75]_reg/D`` with 212.1 ps at
 SS and 192.3 ps at FF. The shift setup rows are timed at the 100 MHz
-shift clock, from 5,928.8 ps up. Every check into an SRAM lost 5.0 ps,
+shift clock, from 5,937.3 ps up. Every check into an SRAM lost 5.0 ps,
 and none failed. The derated check values stand in the report lines,
-before and after (slice, functional mode, SS, into an SRAM; top, FF):
+before and after (functional mode, into an SRAM):
 
 .. code-block:: text
 
@@ -186,11 +220,15 @@ before and after (slice, functional mode, SS, into an SRAM; top, FF):
    slice SS, after     -55.0 1161.3   library setup time
    slice SS, before     50.0  377.1   library hold time
    slice SS, after      55.0  382.1   library hold time
-   top FF, before      -50.0 1165.4   library setup time
-   top FF, after       -55.0 1160.4   library setup time
+   top FF, before      -50.0 1165.2   library setup time
+   top FF, after       -55.0 1160.2   library setup time
+   top FF, before       50.0  343.2   library hold time
+   top FF, after        55.0  348.2   library hold time
 
 Paths out of an SRAM keep their check values (for example -25.8 ps at a
 register's D pin), since the derate reaches only the SRAMs' own checks.
+The same tables on R9 and T10 differ only in the rows that the top
+sets, by at most 6.8 ps.
 
 Not run
 =======

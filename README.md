@@ -13,30 +13,27 @@ synthesis.
 
 ![Routed top level: four slices and the centre region](doc/images/cooma_kvg_routed.png)
 
-The picture is the routed top of run T10, drawn from its GDS by
+The picture is the routed top of run T11, drawn from its GDS by
 `flow/lib/layout_picture.py`. `doc/images/cooma_kvg_eco_cells.png`
 shows the 260 cells of the 1.1 ECO (run E3) in black over M2 and M3 of
 the centre region, drawn by `flow/lib/eco_picture.py`.
 
 ## Status
 
-The block is **not signed off** in one run yet. Its RTL is that of
-release 1.0, frozen at commit 9dea257. Release 1.0 (commit 948455d,
-slice run R6, top run T7, `runs/release-1.0.rst`) was signed off while
-the constraints derated only the SRAMs' delays. The constraints now
-derate their checks by 10% as well (`runs/sram-check-derate.rst`).
+The block is **signed off** at both levels with the SRAMs' setup and
+hold checks derated. Its RTL is that of release 1.0, frozen at commit
+9dea257. Release 1.0 (commit 948455d, slice run R6, top run T7,
+`runs/release-1.0.rst`) was signed off while the constraints derated
+only the SRAMs' delays. The constraints now derate their checks by 10%
+as well (`runs/sram-check-derate.rst`).
 
 The figures below come from one `make signoff` in a fresh clone of
-commit ef94450 (slice run R9, top run T10, 12 threads). The slice gave
-SIGNOFF PASS, and every one of the project's own checks passed: the
-clock table at both corners (core skew 82.1 ps at SS), flat timing in
-both modes at both corners, the scan shift through all 20 chains, the
-four-state check on the RTL and the netlists, the layout targets and
-the slice against its port budgets. The top passed every item but one,
-the pending row of the slew miss that it no longer had
-(`nothing fails under the pending row ... remove the row`). Commit
-843b672 empties `signoff/pending`, and its `make signoff` has not
-finished.
+commit 843b672 (slice run R10, top run T11, 12 threads). Both levels
+gave SIGNOFF PASS, and every one of the project's own checks passed:
+the clock table at both corners (core skew 82.3 ps at SS), flat timing
+in both modes at both corners, the scan shift through all 20 chains,
+the four-state check on the RTL and the netlists, the layout targets
+and the slice against its port budgets. `signoff/pending` is empty.
 
 The run before it, T9, had missed the 320 ps data slew limit at FF at
 16 loads of one 116 um net behind a BUFx5 (329.3 ps), which the top's
@@ -44,14 +41,15 @@ post-route threshold swaps could not repair. The top's repair now splits
 nets over 100 um instead of 120 um, and a slew stage after the routed
 repair at both levels gives stronger drivers to, or splits, every net
 within 2% of the limit at any corner and routes only the changed nets
-again (`runs/slew-repair.rst`). In R9 and T10 that stage found no such
-net, and the top's worst data slew is 297.4 ps at SS. The stage's own
+again (`runs/slew-repair.rst`). In R10 and T11 that stage found no such
+net, and the top's worst data slew is 313.5 ps at FF. The stage's own
 route has not yet closed on a layout, which the table below keeps open.
+Commit d7ab228, after that run, makes the stage fail when the router
+writes no report; neither level reached that code.
 
 | Item | Result | State |
 |---|---|---|
-| slew stage, route of the changed nets | on the routed slice with a forced target (S1 to S3): the router stopped on a pin without an access point with 114 nets repaired (S2), and six legalized cells still left 360 violations in its second pass (S3) | **open**, not reached by R9 or T10 |
-
+| slew stage, route of the changed nets | on the routed slice with a forced target (S1 to S3): the router stopped on a pin without an access point with 114 nets repaired (S2), and six legalized cells still left 360 violations in its second pass (S3) | **open**, not reached by R10 or T11 |
 
 The ECO of release 1.1 below is outside `make signoff` and CI.
 
@@ -92,7 +90,7 @@ the specification now derives.
 ## Targets and results
 
 The table gives each target of the specification against its figure in
-slice run R9 and top run T10 (commit ef94450). Rows marked *estimate*
+slice run R10 and top run T11 (commit 843b672). Rows marked *estimate*
 can have SRAM paths among their worst paths, and the kit gives the SRAMs
 a typical timing view only, which every corner reads with a 10% derate
 on the SRAMs' delays and checks.
@@ -104,31 +102,31 @@ on the SRAMs' delays and checks.
 | Read data to staging-bank write | at most 5 cycles | 5 | bench `+test=latency` |
 | Tile request to lane 0, value tile | at most 8 cycles | 7 | bench `+test=latency` |
 | Tile request to lane 0, key tile | at most 24 cycles | 23 in the latency test, 24 at most over all tests | bench |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R9, T10, sign-off |
-| Mutants caught, all modules / control | at least 85% / 70% | slice 93% / 100%, top 100% / 90% | R9, T10, sign-off |
-| Slice cells | about 24,000 | 27,297 at synthesis | R9 |
-| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T10 |
-| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R9 |
-| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T10 |
-| Slice utilization | 54% | 53.99% routed | R9, `checks/layout_targets.tcl` |
-| Top channels | at most 10 um | 9.72 um widest (north channel) | T10, `checks/layout_targets.tcl` |
-| Setup at SS, slice alone | slack at least 0 | +8.4 ps, *estimate* | R9, sign-off |
-| Hold at SS and FF, slice alone | slack at least 0 | +7.0 ps at FF, *estimate* | R9, sign-off |
-| Setup at SS, top with slice views | slack at least 0 | +18.0 ps, *estimate* | T10, sign-off |
-| Hold at SS and FF, top with slice views | slack at least 0 | +6.7 ps at SS, +8.0 ps at FF, *estimate* | T10, sign-off |
-| Flat setup at SS, func / shift | slack at least 0 | +8.4 ps / +4,702.8 ps, *estimate* | T10 with R9, `checks/flat_timing.tcl` |
-| Flat hold at SS, func / shift | slack at least 0 | +6.7 ps / +6.7 ps, *estimate* | T10 with R9 |
-| Flat hold at FF, func / shift | slack at least 0 | +7.0 ps / +7.0 ps, *estimate* | T10 with R9 |
-| Worst cross-boundary hold | slack at least 0 | +39.7 ps top to slice, +43.7 ps slice to top (FF), *estimate* | T10 with R9, `checks/clock_table.tcl` |
-| Insertion delay, core / control | at most 595 / 420 ps | 539.9 / 395.7 ps at SS | T10 with R9 |
-| Skew, all core flops and SRAM clock pins | at most 100 ps | 82.1 ps at SS, 73.2 ps at FF | T10 with R9 |
-| Slice port-register skew | at most 47.15 ps | 22.1 ps at SS | R9, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 35.2 ps slice, 22.3 ps top | R9, T10, sign-off |
-| Data slew, every corner | at most 320 ps | 313.3 ps slice, 297.4 ps top, both at SS | R9, T10, sign-off |
-| Hold buffers | under 10% of cell area | slice 3.04%, top 6.77% | R9, T10, `checks/layout_targets.tcl` |
-| Vt mix, SLVT share | at most 25% | slice 11.36%, top 7.71% | R9, T10 |
-| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.26% slice, 1.75% top | R9, T10, sign-off with the bumps |
-| Power at TT, workload | none | 66.0 mW a slice, 312.8 mW in all | R9, T10, sign-off |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R10, T11, sign-off |
+| Mutants caught, all modules / control | at least 85% / 70% | slice 93% / 100%, top 100% / 90% | R10, T11, sign-off |
+| Slice cells | about 24,000 | 27,297 at synthesis | R10 |
+| Top cells of its own | about 16,000 | 19,515 at synthesis (`PREFETCH_DEPTH` 16) | T11 |
+| Slice outline | at most 20,300 um2 | 20,170 um2 (142.02 um square) | R10 |
+| Top outline | at most 100,900 um2 | 100,293 um2 (640.44 x 156.60 um) | T11 |
+| Slice utilization | 54% | 53.99% routed | R10, `checks/layout_targets.tcl` |
+| Top channels | at most 10 um | 9.72 um widest (north channel) | T11, `checks/layout_targets.tcl` |
+| Setup at SS, slice alone | slack at least 0 | +8.4 ps, *estimate* | R10, sign-off |
+| Hold at SS and FF, slice alone | slack at least 0 | +7.0 ps at FF, *estimate* | R10, sign-off |
+| Setup at SS, top with slice views | slack at least 0 | +13.8 ps, *estimate* | T11, sign-off |
+| Hold at SS and FF, top with slice views | slack at least 0 | +7.3 ps at SS, +8.0 ps at FF, *estimate* | T11, sign-off |
+| Flat setup at SS, func / shift | slack at least 0 | +8.4 ps / +4,711.4 ps, *estimate* | T11 with R10, `checks/flat_timing.tcl` |
+| Flat hold at SS, func / shift | slack at least 0 | +7.3 ps / +7.3 ps, *estimate* | T11 with R10 |
+| Flat hold at FF, func / shift | slack at least 0 | +7.0 ps / +7.0 ps, *estimate* | T11 with R10 |
+| Worst cross-boundary hold | slack at least 0 | +39.1 ps top to slice, +44.4 ps slice to top (FF), *estimate* | T11 with R10, `checks/clock_table.tcl` |
+| Insertion delay, core / control | at most 595 / 420 ps | 540.2 / 395.7 ps at SS | T11 with R10 |
+| Skew, all core flops and SRAM clock pins | at most 100 ps | 82.3 ps at SS, 74.2 ps at FF | T11 with R10 |
+| Slice port-register skew | at most 47.15 ps | 22.1 ps at SS | R10, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 35.2 ps slice, 22.3 ps top | R10, T11, sign-off |
+| Data slew, every corner | at most 320 ps | 313.3 ps slice at SS, 313.5 ps top at FF | R10, T11, sign-off |
+| Hold buffers | under 10% of cell area | slice 3.04%, top 6.77% | R10, T11, `checks/layout_targets.tcl` |
+| Vt mix, SLVT share | at most 25% | slice 11.36%, top 7.72% | R10, T11 |
+| Static IR drop, slice / top share | at most 0.5% / 2.5% per rail | 0.26% slice, 1.75% top | R10, T11, sign-off with the bumps |
+| Power at TT, workload | none | 66.0 mW a slice, 312.8 mW in all | R10, T11, sign-off |
 
 Every figure meets its target. The top's
 slack above is its own sign-off, which times the slices by their
